@@ -53,16 +53,13 @@ set_output_delay {*}$ring -max $budget $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Resets
-# Both resets assert asynchronously, so their paths into registers keep only
-# the one-period bound and no hold check. Their gating of the handshake
-# outputs is static while the chains shift, and is timed as a port path
-# against the shift budget.
+# The tester holds both resets steady while the chains shift, and with
+# scan_mode set they bypass their synchronizers, so they are timed as port
+# paths against the shift budget like every other input, hold included.
 set_input_delay {*}$core -max $budget [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$ring -max $budget [get_ports rst_ring_n]
 set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to [all_registers]
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to [all_registers]
 
 # Clock crossing
 # The ring node's handshake crossing is designed as asynchronous in every mode,

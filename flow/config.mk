@@ -91,8 +91,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_hooks.tcl
-export GRT_HOLD_SLACK_MARGIN = 20
+export GRT_HOLD_SLACK_MARGIN = 15
 export GRT_SETUP_FLOOR = -100
+
+# Repair slew and load with margin
+# Routed nets came out up to 30% over their global-route estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_setup.tcl
@@ -112,7 +117,7 @@ $(ESTORIL_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scripts/pass_through.tcl $(FLOW
 $(ESTORIL_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scripts/place_repair.tcl
 $(ESTORIL_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_hooks.tcl \
   $(FLOW_DIR)/scripts/macro_clock.tcl $(FLOW_DIR)/scripts/column_clock.tcl $(FLOW_DIR)/scripts/gate_balance.tcl \
-  $(FLOW_DIR)/scripts/scan_reorder.tcl \
+  $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/scan_ports.tcl \
   $(FLOW_DIR)/scripts/timing_summary.tcl \
   $(ESTORIL_SDC)
 $(ESTORIL_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/scripts/grt_setup.tcl $(FLOW_DIR)/scripts/grt_hooks.tcl $(FLOW_DIR)/scripts/timing_summary.tcl

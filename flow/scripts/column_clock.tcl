@@ -5,15 +5,14 @@
 # held to the port budgets, which count from the mean arrival. On the tree
 # they came 60 to 100 ps late, at the far ends of the H-tree. Each column
 # gets a branch from the tree's root: a feed along the south edge of the RAM
-# band, two half trunks and one leaf buffer for every 48 registers. Delay buffers
-# are then added at the feed until the column's mean arrival at SS is within
-# 15 ps of the mean of the other registers.
+# band, two half trunks and one leaf buffer for every 48 registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set repeater [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaf_size 48
 
 set tap [$block findNet $::env(MACRO_CLOCK_TAP)]
@@ -76,8 +75,12 @@ dict for {side pins} $::column_clock_pins {
   set count [llength $flops]
   set leaves [expr { ($count + $leaf_size - 1) / $leaf_size }]
   set half [expr { ($leaves + 1) / 2 }]
+  # Delay the south trunk, whose wire from the feed is short
+  # Without it the south half came 20 ps before the north half and 60 ps
+  # before the mean at SS, outside the port register window.
+  set south_feed [column_buffer "column_clock_${side}_delay" $delay_buffer $column_x [expr { $feed_y - 1.0 }] $feed]
   set trunks [list \
-    [column_buffer "column_clock_${side}_south" $trunk_buffer $column_x [expr { ($low_y + $middle_y) / 2 }] $feed] \
+    [column_buffer "column_clock_${side}_south" $trunk_buffer $column_x [expr { ($low_y + $middle_y) / 2 }] $south_feed] \
     [column_buffer "column_clock_${side}_north" $trunk_buffer $column_x [expr { ($middle_y + $high_y) / 2 }] $feed]]
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
     set members [lrange $flops [expr { $leaf * $count / $leaves }] [expr { ($leaf + 1) * $count / $leaves - 1 }]]
@@ -92,13 +95,11 @@ dict for {side pins} $::column_clock_pins {
   puts "Column clocks: $side column, $count registers on $leaves leaves, $steps feed buffers"
 }
 
-# Report each column's mean arrival against the other registers
-# A delay buffer at the feed adds about 50 ps at SS but only 25 at FF,
-# where the wire-heavy branch is already later than the tree, so the
-# branches are left as built.
-proc report_columns { } {
+# Column and other registers' mean arrival at each corner
+proc column_means { } {
   estimate_parasitics -placement
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means [dict create]
   foreach corner {slow fast} {
     set column_times [dict create]
     set other {}
@@ -111,10 +112,60 @@ proc report_columns { } {
         lappend other $time
       }
     }
-    set target [expr { [tcl::mathop::+ {*}$other] / [llength $other] }]
+    dict set means other $corner [expr { [tcl::mathop::+ {*}$other] / [llength $other] }]
     dict for {side times} $column_times {
-      set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-      puts [format "Column clocks: %s column at %.1f ps, other registers at %.1f ps (%s)" $side $mean $target $corner]
+      dict set means $side $corner [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    }
+  }
+  return $means
+}
+
+# Delay a column that comes more than 45 ps before the mean at SS
+# The port register window is 5% of the period either side of the mean. An
+# early column eases pt_in hold, so the delay stops at 45 ps early. Each
+# BUFx4 at the feed adds about 25 ps at SS and 12 at FF.
+proc tune_columns { } {
+  set block [ord::get_db_block]
+  set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  for {set round 0} {$round < 3} {incr round} {
+    set means [column_means]
+    set added 0
+    dict for {side feed} $::column_feeds {
+      set early [expr { [dict get $means other slow] - [dict get $means $side slow] }]
+      if { $early <= 45.0 } {
+        continue
+      }
+      lassign $feed net x
+      set driver [lindex [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getInst] : [continue] } }] 0]
+      set y [expr { double([lindex [$driver getLocation] 1]) / [$block getDbUnitsPerMicron] + 1.0 }]
+      set delayed [column_buffer "column_clock_${side}_tune_$round" $delay_buffer $x $y $net]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "column_clock_${side}_tune_$round" } {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+      }
+      dict set ::column_feeds $side [list $delayed $x]
+      puts [format "Column clocks: %s column %.1f ps early at SS, delay added" $side $early]
+      incr added
+    }
+    if { $added == 0 } {
+      return
+    }
+    detailed_placement
+  }
+}
+
+# Report each column's mean arrival against the other registers
+proc report_columns { } {
+  set means [column_means]
+  foreach corner {slow fast} {
+    dict for {side values} $means {
+      if { $side eq "other" } {
+        continue
+      }
+      puts [format "Column clocks: %s column at %.1f ps, other registers at %.1f ps (%s)" \
+        $side [dict get $values $corner] [dict get $means other $corner] $corner]
     }
   }
 }

@@ -10,6 +10,7 @@ source /opt/signoff/sdc.tcl
 source $::env(FLOW_SCRIPTS)/gate_balance.tcl
 balance_gates clk_core
 detailed_placement
+tune_columns
 global_connect
 
 # Read the constraints again with the tree built
@@ -20,6 +21,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+source $::env(FLOW_SCRIPTS)/scan_ports.tcl
+detailed_placement
+global_connect
 estimate_parasitics -placement
 report_columns
 

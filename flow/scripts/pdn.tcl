@@ -25,9 +25,12 @@ set bump_y0 [expr { $core_bottom + $core_height / 2 - ($rows - 1) * $bump_pitch 
 
 # Top strap pitch
 # M8 and M9 straps come in VDD and VSS pairs every 10 um, in phase with the
-# bumps, so that two straps of each net run under every 20 um pad.
+# bumps, so that two straps of each net run under every 20 um pad. They are
+# 2 um wide, the layers' maximum, because at 1.6 um the VSS drop under the
+# register files, 50 um from the nearest VSS bump, was 3.1% at the virus
+# power.
 set top_pitch 10.0
-set top_width 1.6
+set top_width 2.0
 set top_spacing [expr { $top_pitch / 2 - $top_width }]
 set m9_offset [expr { fmod($bump_x0 - 2.5 - $top_width / 2 - $core_left, $top_pitch) }]
 set m8_offset [expr { fmod($bump_y0 - 2.5 - $top_width / 2 - $core_bottom, $top_pitch) }]
@@ -40,7 +43,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
+# M7 at half the M5 and M6 pitch
+# Signals hardly use M7, and the straps spread the current to the M8 straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch \
   -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch \
