@@ -2,6 +2,16 @@
 
 source [file join [file dirname [info script]] flow.sdc]
 
+# Reset removal
+# The shift mode times both resets as ports with no input delay, and the second
+# routed pass missed removal there by 25 ps at the reset synchronizers. The
+# flow therefore drops the functional hold exception on the resets (an
+# OpenSTA command) and sees the same bound, which it repairs with hold
+# buffers. The functional sign-off mode keeps no hold check on the resets.
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}] -to [all_registers]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+
 # Scan enable
 # The flow leaves scan_en free so that shift paths get hold repair. It only
 # switches while both clocks run at the 10 ns shift period, and the signoff

@@ -8,6 +8,9 @@ FLOW_CORES ?= 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/estoril_rrt/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/estoril_rrt/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
+ECO_HOLD_MARGIN ?= 5
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 FIT_WIDTH ?= 200
 
@@ -17,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(if $(SLOTS),SLOTS=$(SLOTS)) $(if $(DESIGN_JSON),DESIGN_JSON=$(DESIGN_JSON))
 
-.PHONY: synth floorplan place cts route gds flow-ci flow-global-place floorplan-fit-test \
+.PHONY: synth floorplan place cts route gds eco flow-ci flow-global-place floorplan-fit-test \
   check-targets check-targets-fail-test vt-mix flow-fault-test
 
 # Stages
@@ -44,6 +47,29 @@ route: cts
 gds: route
 	$(ORFS) finish
 	@cat $(FLOW_REPORTS)/6_routed_timing.rpt
+
+# Timing ECO on the routed database, then the final report and GDS of the ECO
+# The ECO variant starts from copies of the base variant's routed database and
+# constraints, and its 6_final.odb and 6_final.gds are the block's results.
+eco: gds
+	$(MAKE) -f $(FLOW_MK) $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc \
+  $(FLOW_ROOT)/flow/scripts/eco_timing.tcl $(FLOW_ROOT)/flow/scripts/timing_summary.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/estoril_rrt/eco $(FLOW_WORK)/objects/asap7/estoril_rrt/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_9_routed.odb
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_9_routed.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_9_eco run
+	@test -f $@ || { echo "eco: no $@ written"; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@cat $(ECO_REPORTS)/5_9_eco_timing.rpt $(ECO_REPORTS)/6_routed_timing.rpt
 
 flow-global-place: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

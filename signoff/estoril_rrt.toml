@@ -4,8 +4,9 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/estoril_rrt/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/estoril_rrt/base/6_final.odb"
-gds = "build/flow/results/asap7/estoril_rrt/base/6_final.gds"
+# The final database and GDS are those of the timing ECO on the routed database.
+odb = "build/flow/results/asap7/estoril_rrt/eco/6_final.odb"
+gds = "build/flow/results/asap7/estoril_rrt/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -17,16 +18,19 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Memories
+# The Liberty views are run-time copies of the kit's, made by make without
+# their internal and leakage power: the specification gives each memory a
+# fixed power instead, which [power] macro_mw adds to every instance.
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+lib = { typical = "build/macros/fakeram_256x128.lib" }
 model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 # Scan

@@ -6,7 +6,10 @@
 # each gate, so gated registers came 60 to 80 ps after the mean at SS. Each
 # gate whose registers are late by more than 15 ps is connected to the
 # earliest net on its own clock path that does not make them early, and
-# buffers left without loads are removed.
+# buffers left without loads are removed. A net takes at most six moved
+# gates: with no cap, 20 gates went onto one delay buffer's net, whose long
+# wire then clocked them late again (99 ps of skew on the worst routed setup
+# path).
 proc pin_arrival { pin corner } {
   set latest ""
   dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
@@ -49,6 +52,8 @@ proc balance_gates { clock } {
 
   # Plan every move before making any, so that each is judged on the tree as built
   set moves {}
+  set taken [dict create]
+  set cap 6
   foreach inst [$block getInsts] {
     if { ![regexp {^ICG} [[$inst getMaster] getName]] } {
       continue
@@ -74,7 +79,7 @@ proc balance_gates { clock } {
     set gate_clock [$inst findITerm CLK]
     set here [pin_arrival [get_pins [$inst getName]/CLK] slow]
     set net [$gate_clock getNet]
-    set best ""
+    set candidates {}
     for {set depth 0} {$depth < 8} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] {
@@ -94,10 +99,18 @@ proc balance_gates { clock } {
       if { $gain > $late + 10.0 } {
         break
       }
-      set best [list $net $gain]
+      lappend candidates [list $net $gain]
     }
-    if { $best ne "" } {
-      lappend moves [list $inst [lindex $best 0] [lindex $best 1] $late]
+    # The earliest candidate net that still has room
+    foreach candidate [lreverse $candidates] {
+      lassign $candidate net gain
+      set name [$net getName]
+      set count [expr { [dict exists $taken $name] ? [dict get $taken $name] : 0 }]
+      if { $count < $cap } {
+        dict set taken $name [expr { $count + 1 }]
+        lappend moves [list $inst $net $gain $late]
+        break
+      }
     }
   }
 

@@ -149,3 +149,14 @@ if { [llength $files] > 0 } {
   }
 }
 puts "Macro clocks: [llength $::macro_clock_pins] pins of [llength $rams] RAMs and [llength $files] register file pins on a branch from $::env(MACRO_CLOCK_TAP), $count pin buffers"
+
+# Double-width, double-spacing wires on the branch's long nets
+# On the second routed pass the split-to-west net (84 um) took 19 ps at FF
+# and the west net 10 ps more, so the far west RAMs led the registers by
+# only 46.7 ps, against 50. Half the wire resistance takes about half of that.
+create_ndr -name macro_clock_wide -width {*2} -spacing {*2}
+foreach name {macro_clock_split_net macro_clock_west_net macro_clock_east_net macro_clock_files_net} {
+  if { [$block findNet $name] != "NULL" } {
+    assign_ndr -ndr macro_clock_wide -net $name
+  }
+}
