@@ -522,6 +522,35 @@ Logic is never added to reach a size, so the specification's size is now 27,000 
 macros, and ``SLOTS`` = 10 is used from here on. The sign-off ceiling of 96,000 cells is
 unchanged.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 878f453, the last change to rtl/ and design.json. The routed
+passes that followed (first tree and route at 4fe2f84, second and third passes) asked only
+for constraint, floorplan, clock-tree and grid changes, none for the RTL. From here on an
+RTL change needs a reason from a report, a review finding or a failing test, written in its
+commit and in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - ``SLOTS``
+     - 10, with 12 RAMs (``fakeram_256x128``) and 2 register files (``fakeregfile_128x64``)
+   * - Synthesized cells
+     - 26,578 (``make synth``, commit 5730f68, flow settings of this release; sign-off's
+       own count of the same netlist is 26,564 with 25,224 logic cells)
+   * - Core
+     - 258.66 x 161.73 um, 41,833 um\ :sup:`2` (1.599:1), 52.5% utilization at floorplan
+       with taps (51.9% predicted from the synthesized area)
+   * - Die
+     - 262.98 x 166.05 um, 43,668 um\ :sup:`2`
+   * - Bump array
+     - 5 x 3 bumps on a 50 um grid centred on the core, VDD and VSS in a checkerboard, 8
+       VDD and 7 VSS; 20 um pads, each fed at four points where its rail's two M9 straps
+       under the pad cross two M8 straps (32 VDD and 28 VSS source points)
+
 Macro band
 ~~~~~~~~~~
 
@@ -664,7 +693,11 @@ and M9 straps for that spacing from the first grid.
 The limit is 3% per rail at 1.25 times the virus power. Static drop is linear in the load
 current, so the same limit is 2.4% at the virus power, and that is what sign-off checks.
 
-The RAM models carry no power, so it is added by macro.
+The RAM models carry no power, so it is added by macro. The kit's Liberty views of the
+memories do hold internal and leakage power tables of their own, which sign-off counted on
+top of the figures below in its first two runs (68.6 mW of macro power instead of 28 mW).
+Sign-off and the own IR check therefore read run-time copies of those views without their
+power groups, written by ``tests/ir/ir_map.py liberty``; their timing is unchanged.
 
 .. list-table::
    :header-rows: 1
