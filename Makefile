@@ -96,14 +96,23 @@ signoff-run:
 signoff-record:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full
 
-# Checks that sign-off does not make, on the final database
+# Checks that sign-off does not make, on the final database (floorplan and scan
+# targets on the floorplan and the placed database). Each runs, and any failure
+# fails the target.
+OWN_CHECKS = \
+  "reset-x" \
+  "scan-flush SCAN_FLUSH_ODB=$(FINAL_ODB)" \
+  "check-clocks CLOCKS_ODB=$(FINAL_ODB) CLOCKS_ARGS=--spef\ slow=$(FINAL_DIR)/6_final.spef\ --spef\ fast=$(FINAL_DIR)/6_final.spef\ --spef\ typical=$(FINAL_DIR)/6_final.spef" \
+  "check-ir IR_ODB=$(FINAL_ODB)" \
+  "vt-mix PLACED_ODB=$(FINAL_ODB)" \
+  "check-targets"
+
 own-checks:
 	@status=0; \
-	for check in reset-x scan-flush check-clocks check-ir vt-mix; do \
-	  $(MAKE) --no-print-directory $$check SCAN_FLUSH_ODB=$(FINAL_ODB) CLOCKS_ODB=$(FINAL_ODB) \
-	    CLOCKS_ARGS="--spef slow=$(FINAL_DIR)/6_final.spef --spef fast=$(FINAL_DIR)/6_final.spef --spef typical=$(FINAL_DIR)/6_final.spef" \
-	    IR_ODB=$(FINAL_ODB) PLACED_ODB=$(FINAL_ODB) || { echo "own-checks: $$check FAILED"; status=1; }; \
-	done; exit $$status
+	for check in $(OWN_CHECKS); do \
+	  eval $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	echo "own-checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 # Layout picture of the routed database for the README
 picture:

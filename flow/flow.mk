@@ -55,7 +55,8 @@ eco: gds
 	$(MAKE) -f $(FLOW_MK) $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc \
-  $(FLOW_ROOT)/flow/scripts/eco_timing.tcl $(FLOW_ROOT)/flow/scripts/timing_summary.tcl
+  $(FLOW_ROOT)/flow/scripts/eco_timing.tcl $(FLOW_ROOT)/flow/scripts/eco_extract.tcl \
+  $(FLOW_ROOT)/flow/scripts/corner_timing.tcl $(FLOW_ROOT)/flow/scripts/timing_summary.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/estoril_rrt/eco $(FLOW_WORK)/objects/asap7/estoril_rrt/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_9_routed.odb
@@ -63,6 +64,13 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract run
+	for corner in slow fast; do \
+	  CORNER_NAME=$$corner TIMING_ODB=$(ECO_RESULTS)/5_9_routed.odb TIMING_SDC=$(ECO_RESULTS)/5_9_routed.sdc \
+	    TIMING_SPEF=$(ECO_RESULTS)/5_9_routed.spef TIMING_OUT=$(ECO_RESULTS)/5_9_corner_$$corner.txt \
+	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_timing.tcl RUN_LOG_NAME_STEM=5_9_corner_$$corner run \
+	    || exit 1; \
+	done
 	$(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_9_eco run
 	@test -f $@ || { echo "eco: no $@ written"; exit 1; }

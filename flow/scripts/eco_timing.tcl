@@ -17,24 +17,32 @@ load_design 5_9_routed.odb 5_9_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_9_routed.spef
+# Extracted parasitics at both corners, written by eco_extract.tcl
 read_spef -corner slow $::env(RESULTS_DIR)/5_9_routed.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_9_routed.spef
 
 source $::env(FLOW_SCRIPTS)/timing_summary.tcl
-set summary [tree_summary "routed, before the ECO"]
+set ::summary [tree_summary "routed, before the ECO"]
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_eco_hold_before.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_eco_setup_before.rpt
 
-# Misses at either corner, before any change
+# Misses at either corner, one corner at a time (corner_timing.tcl)
+# With both corners in this session some input-port hold misses show that
+# neither corner shows alone, so the decision rests on the one-corner runs.
 proc eco_misses { } {
   set misses 0
   foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    if { [sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0 } {
+    set file $::env(RESULTS_DIR)/5_9_corner_$corner.txt
+    if { ![file exists $file] } {
+      error "no one-corner timing in $file"
+    }
+    set line [string trim [read [set handle [open $file]]]]
+    close $handle
+    if { ![regexp {^(\S+) setup (-?[0-9.]+) hold (-?[0-9.]+)$} $line -> name setup hold] || $name ne $corner } {
+      error "unreadable one-corner timing '$line' in $file"
+    }
+    lappend ::summary "one corner, $corner: setup WNS $setup ps, hold WNS $hold ps"
+    if { $setup < 0 || $hold < 0 } {
       incr misses
     }
   }
@@ -42,7 +50,7 @@ proc eco_misses { } {
 }
 set routed_again 0
 if { [eco_misses] == 0 } {
-  lappend summary "ECO: nothing missed, the database is kept as routed"
+  lappend ::summary "ECO: nothing missed at either corner alone, the database is kept as routed"
 } else {
   # Repair with the fillers out of the rows
   remove_fillers
@@ -52,8 +60,8 @@ if { [eco_misses] == 0 } {
   }
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 400 -verbose
+  repair_timing -setup -setup_margin 0 -max_iterations 400 -verbose
 
   # Legalize the new and resized cells around the others
   set changed 0
@@ -91,8 +99,8 @@ if { [eco_misses] == 0 } {
     }
   }
   global_route -end_incremental
-  lappend summary "ECO: $changed new or resized cells, $removed removed; every signal net routed again"
-  puts [lindex $summary end]
+  lappend ::summary "ECO: $changed new or resized cells, $removed removed; every signal net routed again"
+  puts [lindex $::summary end]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
   if { ![design_is_routed] } {
     error "the ECO left unrouted nets"
@@ -108,15 +116,16 @@ if { $routed_again } {
 }
 
 # Timing after the ECO, on a fresh extraction
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_9_eco.spef
 read_spef -corner slow $::env(RESULTS_DIR)/5_9_eco.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_9_eco.spef
-set summary [concat $summary [tree_summary "routed, after the ECO"]]
+set ::summary [concat $::summary [tree_summary "routed, after the ECO"]]
 set out [open $::env(REPORTS_DIR)/5_9_eco_timing.rpt w]
-puts $out [join $summary \n]
+puts $out [join $::summary \n]
 close $out
-puts [join $summary \n]
+puts [join $::summary \n]
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_eco_hold_after.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_eco_setup_after.rpt
 

@@ -1,0 +1,6 @@
+# Extract the routed database for the ECO stage
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_9_routed.odb 5_9_routed.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_9_routed.spef

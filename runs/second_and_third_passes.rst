@@ -1,0 +1,134 @@
+Second and third routed passes
+==============================
+
+Second pass (route-3, signoff-full-2)
+-------------------------------------
+
+Flow files of 30f8274 (run from a working tree that was committed afterwards): the shift
+constraints time the resets as ports, the column clocks get a south-trunk delay and up to
+three tuning delays, the scan ports get buffers, slew and capacitance are repaired with a
+20% margin, and the M8/M9 straps are 2.0 um with M7 at a 5.4 um pitch. Routed to GDS, then
+``signoff run`` in full (build/signoff/full2). Verdict FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First run (signoff-full-1, 4fe2f84)
+     - Second run (signoff-full-2, 30f8274)
+   * - Setup, func SS
+     - +34 ps
+     - -15.0 ps, 2 endpoints (``u_context.b_p4[28]`` to ``u_sequencer.p4_chosen[8]``)
+   * - Setup and recovery, shift
+     - -3.8 ns and -3.3 ns
+     - pass
+   * - Hold, func FF
+     - -12.8 ps, 22 endpoints
+     - -2.9 ps, 7 endpoints (pass-through stage 2 to 3)
+   * - Removal, shift
+     - not reached
+     - -25.3 ps at SS, 4 endpoints (``rst_core_n`` to the reset synchronizers)
+   * - Port skew at pass-through stage 1
+     - 59.5 ps
+     - 51.7 ps (limit 55.6 ps)
+   * - Slew, scan port buffers
+     - 62 to 69 pins over 0.32 ns; 16 ports unbuffered
+     - pass
+   * - IR drop (limit 2.4%)
+     - VSS 3.12%
+     - VSS 2.63%, VDD 1.94%, with the kit's macro power counted (68.6 mW of 94.4 mW)
+
+The setup miss came from clock skew: its launch clock arrived at 438.7 ps and its capture
+clock at 339.9 ps. The clock gate balance had hung 20 gates on one delay buffer's net, whose
+long wire clocked them late again. The removal miss is the shift mode's own: the flow's
+constraints kept the functional hold exception on the resets, so it never saw that check.
+Figures: 37,845 placed cells, 54.8%, wire 467,939 um, 373,055 vias, clock-pin slew 53.6 ps at
+typical.
+
+The own clock check on this routed database, with its extracted parasitics (``make
+check-clocks``, build/clocks_pass2), failed on slew: 57 pins of the ``clk_core`` tree over
+60 ps at typical, the worst 224 ps at the input of leaf buffer
+``clkbuf_leaf_3_clk_core_regs``, and 180 to 187 ps at the clock gates that the balance had
+moved. Register clock pins were within the limit. The macro clock lead at FF was 46.7 ps at
+its least (lane 0) and 57.1 ps in the check's own terms. The scan flush passed on the
+routed database with the post-tree stitch order (16 chains, ``SCAN FLUSH PASS``).
+
+Third pass changes (ed51d5b, 7c35666)
+-------------------------------------
+
+* At most six moved clock gates on one net.
+* Double-width, double-spacing wires on the macro clock branch's long nets. At the west
+  end the split-to-feed net had taken 19 ps at FF and the feed net 10 ps more. The least
+  lead after the tree rose from 55.1 to 65.5 ps at FF, and from 102.2 to 115.7 ps at SS.
+* The flow drops the reset hold exception and gives the resets a zero minimum input delay,
+  so that it repairs the shift mode's removal check.
+* Sign-off reads the memories' Liberty without their power tables.
+* A timing ECO stage on the routed database (``make eco``).
+
+A 15 ps hold margin at global route was tried first. It met 5,591 hold endpoints and was
+still repairing after 30 minutes, with the worst endpoint stuck at -16.2 ps
+(``pt_in[222]`` to pass-through stage 1). That run was stopped, and the margin went back
+to 10 ps.
+
+ECO trial on the second pass
+----------------------------
+
+``flow/scripts/eco_timing.tcl`` in its first form, run on the second pass's routed and
+filled database. It extracted the database, read the extracted parasitics at both corners,
+and read the flow's own routed figures again (setup -15.0 ps at SS, hold -6.3 ps at SS and
+-2.9 ps at FF). ``repair_timing`` then inserted 11 hold buffers (57 endpoints, worst after
++5.0 ps with a 5 ps margin) and resized one cell for setup (+3.4 ps). Those cells were
+legalized and only their 110 nets lost their wires. The detailed router then assigned tracks
+to every net again and met the old wires as obstacles: 458,438 markers at 40% of the first
+iteration and 23 GB of memory, so the run was stopped. The stage now removes every signal
+wire and routes again on the updated global routes when it changes any cell, and keeps the
+database as routed when nothing misses.
+
+Clock slew trials (not adopted)
+-------------------------------
+
+Own clock check, placement estimates of the tree after ``4_1_cts``, ``clk_core`` at
+typical. Run in a separate work tree, four threads, from the third pass's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Pins over 60 ps
+     - Worst slew
+     - Register skew at SS
+     - Least macro lead at FF
+   * - Third pass tree, estimated at M5's wire resistance
+     - 38
+     - 123 ps
+     - 131 ps
+     - 65.5 ps
+   * - Same tree, estimated at the platform's clock wire figure
+     - 74
+     - 218 ps
+     - 131 ps
+     -
+   * - Tree built at the platform's figure
+     - 62
+     - 183 ps
+     - 155 ps
+     - 66.1 ps
+   * - Same, then upsizing and splitting every clock net over 55 ps at SS
+     - about 0 (estimate 54.8 ps at SS)
+     - 55 ps
+     - 252 ps
+     - 11.4 ps
+   * - Tree built at the platform's figure, buffers every 20 um, gate moves within 30 um
+     - 57
+     - 197 ps
+     - 131 ps
+     - 92.9 ps
+
+With the platform's clock wire figure the estimate came within about 10% of the routed
+slew on the long upper nets: 218 against 224 ps, and 201 against 216 ps. It overstated the
+latency by about 50 ps, where M5's figure came closer. The tree builder does not judge slew:
+the nets over the limit are the ones between the last branch point and the leaf buffers,
+and those to moved clock gates. Splitting them added a buffer stage to one branch at a time,
+and the skew rose from 131 to 252 ps, so that repair was not adopted. The slew of the
+internal tree pins remains an open miss of the own clock check (Status in the README).
+Register and macro clock pins meet the limit.
