@@ -91,7 +91,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_hooks.tcl
-export GRT_HOLD_SLACK_MARGIN = 10
 export GRT_SETUP_FLOOR = -100
 
 # Repair slew and load with margin
