@@ -627,10 +627,23 @@ channel and branches east and west into every pair channel and along both bands.
 stands over the hottest part of the power grid, so you spread its buffers along it rather
 than stacking them. The ``clk_ring`` tree stays in the south band, next to the ring pins.
 
-The clock pins of the ten RAMs and the two register files hang on a shorter branch, so that
+The clock pins of the twelve RAMs and the two register files hang on a shorter branch, so that
 the macros are clocked ahead of the registers that drive them. The tree builder would
 otherwise put the macros on a tree of their own, so their clock pins are disconnected
 before the tree is built and connected to their branch afterwards.
+
+The macro branch taps the tree's root net, splits in the cache channel and runs west and
+east along the RAM clock pin row, with a buffer beside every macro clock pin. Its long nets
+are routed at double width and spacing, which halves their resistance. Clock gates whose
+registers come more than 15 ps after the mean are moved up the tree, at most six onto any
+one net. The pass-through columns get branches of their own, tuned against the port
+register window.
+
+The clock slew at typical is at most 60 ps at every register and macro clock pin. The own
+clock check also reads every buffer and clock gate pin of the tree, and there the tree
+builder's upper nets and the nets to moved clock gates exceed 60 ps (runs, second and third
+passes): this is open. Upsizing and splitting those nets met the slew but doubled the
+skew, so the tree as built is kept until a balanced repair is found.
 
 RAM clock lead
 ~~~~~~~~~~~~~~

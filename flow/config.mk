@@ -91,6 +91,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_hooks.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/drt_setup.tcl
 export GRT_SETUP_FLOOR = -100
 
 # Repair slew and load with margin
@@ -120,6 +121,7 @@ $(ESTORIL_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/sc
   $(FLOW_DIR)/scripts/timing_summary.tcl \
   $(ESTORIL_SDC)
 $(ESTORIL_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/scripts/grt_setup.tcl $(FLOW_DIR)/scripts/grt_hooks.tcl $(FLOW_DIR)/scripts/timing_summary.tcl
+$(ESTORIL_RESULTS)/5_2_route.odb: $(FLOW_DIR)/scripts/drt_setup.tcl
 $(ESTORIL_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/scripts/placed_checks.tcl \
   $(FLOW_DIR)/scripts/check_grid.tcl $(FLOW_DIR)/scripts/check_timing_setup.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: \

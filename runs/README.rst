@@ -121,3 +121,43 @@ macro is an estimate.
      -
      - both pass
      - signoff_first_run.rst
+   * - route-3
+     - 30f8274 (run from a working tree committed afterwards)
+     - GDS, second pass
+     - -15.0 (slow), +221.9 (fast)
+     - -15.0
+     - -6.3 (slow), -2.9 (fast)
+     - 0
+     - 0 router violations
+     - 37,845 cells, 54.8%; wire 467,939 um
+     - second_and_third_passes.rst
+   * - signoff-full-2
+     - 30f8274 (GDS of route-3)
+     - Complete sign-off run, verdict FAIL
+     - -15.0 (func SS), shift met
+     -
+     - -2.9 (func FF); removal -25.3 (shift SS)
+     - 0
+     - 0 beyond stock; LVS pass
+     - IR VSS 2.63%, VDD 1.94% (kit macro power counted); port skew 51.7 ps
+     - second_and_third_passes.rst
+   * - eco-trial
+     - working tree before 7c35666, on the database of route-3
+     - ECO repair, routing stopped
+     - +3.4 after one resize
+     -
+     - +5.0 after 11 buffers
+     -
+     - 458,438 router markers at 40%, stopped
+     -
+     - second_and_third_passes.rst
+   * - clock-slew-trials
+     - working trees after 7c35666, placement of the third pass
+     - Clock tree only
+     -
+     -
+     -
+     -
+     -
+     - 38 to 74 tree pins over 60 ps at typical; repair to 55 ps raised skew to 252 ps
+     - second_and_third_passes.rst

@@ -65,10 +65,16 @@ Third pass changes (ed51d5b, 7c35666)
 * Sign-off reads the memories' Liberty without their power tables.
 * A timing ECO stage on the routed database (``make eco``).
 
-A 15 ps hold margin at global route was tried first. It met 5,591 hold endpoints and was
-still repairing after 30 minutes, with the worst endpoint stuck at -16.2 ps
-(``pt_in[222]`` to pass-through stage 1). That run was stopped, and the margin went back
-to 10 ps.
+Global route was run three times on this tree. With a 15 ps hold margin the repair met
+5,591 hold endpoints and was still adding buffers after 30 minutes, its worst endpoint
+stuck at -16.2 ps (``pt_in[222]`` to pass-through stage 1). With 10 ps, as in the second
+pass, it did the same, and with ``-max_iterations 800`` it went on past 1,680 iterations,
+the last thousand without lowering the total negative slack. A session of one corner on
+the same global-route parasitics reads that endpoint at +151.9 ps (FF) and +317.6 ps (SS),
+and one of both corners on placement parasitics at +105 ps, so the repair was chasing a
+miss that no one-corner analysis shows. All three runs were stopped. Global route now
+repairs setup only. Hold is repaired after the tree, and on the extracted routed database
+by the ECO stage, whose repair converged in one pass on the second pass's database.
 
 ECO trial on the second pass
 ----------------------------
@@ -118,6 +124,11 @@ typical. Run in a separate work tree, four threads, from the third pass's placem
      - 55 ps
      - 252 ps
      - 11.4 ps
+   * - Third pass tree, then upsizing only (59 drivers), judged at the platform's figure
+     - 70 (at the platform's figure)
+     - 206 ps
+     - 118 ps
+     - 64.6 ps
    * - Tree built at the platform's figure, buffers every 20 um, gate moves within 30 um
      - 57
      - 197 ps
@@ -129,6 +140,8 @@ slew on the long upper nets: 218 against 224 ps, and 201 against 216 ps. It over
 latency by about 50 ps, where M5's figure came closer. The tree builder does not judge slew:
 the nets over the limit are the ones between the last branch point and the leaf buffers,
 and those to moved clock gates. Splitting them added a buffer stage to one branch at a time,
-and the skew rose from 131 to 252 ps, so that repair was not adopted. The slew of the
+and the skew rose from 131 to 252 ps, so that repair was not adopted. Upsizing alone left
+70 pins over, but cut the skew to 118 ps and the mean latency by 28 ps, and is the first
+candidate for the next tree. The slew of the
 internal tree pins remains an open miss of the own clock check (Status in the README).
 Register and macro clock pins meet the limit.

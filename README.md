@@ -76,13 +76,16 @@ Other targets:
 |---|---|
 | `make bench` | All testbench runs on the RTL with Verilator |
 | `make model` | Both Murphi models and their fault variants (outside CI) |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each saved under build/flow |
-| `make reset-x` | Four-state Icarus run, no control output unknown after reset |
-| `make vt-mix` | SLVT share of the placed instances (at most 28%) |
-| `make signoff` | The whole sign-off run (needs a routed database, not yet built) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, each saved under build/flow |
+| `make eco` | The flow to GDS, then the timing ECO on the routed database (build/flow/.../eco), whose GDS is the block's |
+| `make signoff` | `make eco`, the whole `signoff run` and the own checks below on the final database; fails if any fails |
+| `make signoff-record` | The whole `signoff run` with `--record`, which writes runs/signoff.csv |
+| `make own-checks` | Four-state reset, scan flush through every chain, clock slew, skew, insertion and macro lead at every corner and mode, IR drop per rail for the virus and sustained workloads, SLVT share, floorplan and scan targets |
+| `make picture` | The layout picture of the final database, runs/layout_routed.png |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache)
 before a long run. Each flow stage writes its database, and a later stage starts from it.
+A stage is redone when the content of its inputs changes (scripts/content_dates.sh).
 
 ## Status
 
