@@ -10,7 +10,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/estoril_rrt/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/estoril_rrt/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 8
+ECO_SETUP_MARGIN ?= 5
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 FIT_WIDTH ?= 200
 
@@ -71,7 +72,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_timing.tcl RUN_LOG_NAME_STEM=5_9_corner_$$corner run \
 	    || exit 1; \
 	done
-	$(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl \
+	$(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_9_eco run
 	@test -f $@ || { echo "eco: no $@ written"; exit 1; }
 

@@ -161,3 +161,53 @@ macro is an estimate.
      -
      - 38 to 74 tree pins over 60 ps at typical; repair to 55 ps raised skew to 252 ps
      - second_and_third_passes.rst
+   * - route-4
+     - d5e7e2b (tree and global route of 53b51bb)
+     - GDS, fourth pass
+     - -26.1 (slow), +225.6 (fast)
+     - -48.9
+     - -17.3 (slow), -33.8 (fast)
+     - 0
+     - 0 router violations
+     - 36,614 cells, 54.6%
+     - second_and_third_passes.rst
+   * - signoff-base-4
+     - d5e7e2b (GDS of route-4)
+     - Sign-off layout groups only (``--only``), not a sign-off
+     - -33.5 (func SS)
+     -
+     - -25.0 (func FF), -10.6 (func SS)
+     - 0
+     - 0 beyond stock; LVS pass
+     - IR VDD 1.62%, VSS 1.69% at 54.2 mW
+     - second_and_third_passes.rst
+   * - eco-1
+     - d5e7e2b (on route-4)
+     - ECO: 726 cells, every net routed again, GDS
+     - -3.3 (slow, flow), +222.4 (fast)
+     - -4.5
+     - +3.6 (slow), -3.2 (fast)
+     - 0
+     - 0 router violations, but patches lost on writing
+     - 37,334 cells, 54.8%
+     - second_and_third_passes.rst
+   * - signoff-full-3
+     - d5e7e2b (GDS of eco-1), ``--record``
+     - Complete sign-off run, verdict FAIL (21 pass)
+     - -8.3 (func SS)
+     -
+     - -3.2 (func FF)
+     - 0
+     - routing 22,978 markers, DRC and LVS fail (patches)
+     - IR VDD 1.62%, VSS 1.69% at 54.4 mW; runs/signoff.csv
+     - second_and_third_passes.rst
+   * - own-checks-1
+     - d5e7e2b (database of eco-1)
+     - ``make own-checks``
+     -
+     -
+     -
+     -
+     -
+     - reset, scan flush, IR, Vt (5.53% SLVT), targets pass; clocks fail (38 tree pins over 60 ps)
+     - second_and_third_passes.rst, ir/, clocks_summary.txt

@@ -145,3 +145,68 @@ and the skew rose from 131 to 252 ps, so that repair was not adopted. Upsizing a
 candidate for the next tree. The slew of the
 internal tree pins remains an open miss of the own clock check (Status in the README).
 Register and macro clock pins meet the limit.
+
+Fourth pass (route-4, signoff-base-4, eco-4)
+--------------------------------------------
+
+The third pass's tree (flow files of 53b51bb and d5e7e2b): global route repairs setup only,
+and detailed routing gives the macro clock rule its double width on M6 and M7 only. The
+first detailed route with double width on M5 was stopped after ten iterations at 21
+'Rect Only' markers on two macro clock nets.
+
+Routed (``6_routed_timing.rpt``, both corners in one session)::
+
+    routed slow: setup WNS -26.1 ps TNS -48.9 ps, hold WNS -17.3 ps
+    routed fast: setup WNS 225.6 ps TNS 0.0 ps, hold WNS -33.8 ps
+    routed clk_core slow: arrival min 332.0 mean 394.9 max 464.3 ps, skew 132.3 ps
+    routed macro clock lead over the mean register arrival, slow: 127.1 to 181.3 ps
+    routed macro clock lead over the mean register arrival, fast: 75.2 to 115.1 ps
+    routed worst hold at the macro inputs, both corners: 42.4 ps
+
+The ECO stage's one-corner runs gave the same worst figures (fast: hold -33.8 ps; slow:
+setup -26.1 ps, hold -17.3 ps). A partial sign-off run of the layout groups on this
+database (``--only`` placement to exceptions, build folder signoff_base4, not a sign-off)
+passed placement, macros, grid, routing (0 violations), power, IR (VDD 1.62%, VSS 1.69% at
+54.2 mW, 28.0 mW of it macro power), DRC (0 beyond stock), LVS, corners, parasitics, SDC,
+constrained and exceptions. It failed slack (setup -33.5 ps at SS on 3 endpoints,
+``pt_in[352]`` to pass-through stage 1; hold -10.6 ps at SS on ``pt_in[222]`` and -25.0 ps
+at FF on 274 endpoints), clocks (port skew 63.2 ps at one gated counter register against
+55.6 ps; clock-pin slew 60.4 ps at one register against 60 ps at typical) and electrical
+(one pin at 0.328 ns against 0.32 ns at SS).
+
+The ECO then repaired one slew miss with a buffer, 815 hold endpoints with 561 buffers
+(worst +2.8 ps against a 5 ps margin, RSZ-0064 on the rest) and the setup misses with six
+resizes (+0.9 ps), and routed every signal net again.
+
+After the ECO (``5_9_eco_timing.rpt``, both corners in one session)::
+
+    routed, after the ECO slow: setup WNS -3.3 ps TNS -4.5 ps, hold WNS 3.6 ps
+    routed, after the ECO fast: setup WNS 222.4 ps TNS 0.0 ps, hold WNS -3.2 ps
+    routed, after the ECO macro clock lead over the mean register arrival, fast: 75.0 to 114.8 ps
+
+Complete sign-off run with ``--record`` on the ECO's GDS (signoff-full-3; runs/signoff.csv):
+FAIL, 21 checks passing (lock, design, bench, coverage, mutants, gatesim 22 of 22, size,
+equiv, rtl, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc,
+constrained, exceptions, goals). Failing:
+
+* routing: 15,596 minimum-area markers on M2, and more on M3 to M6 with corner spacing,
+  22,978 in all. The ECO wrote its database after ``extract_parasitics``, which drops the
+  router's patches. The same cause gives DRC M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3, and two
+  M2 shapes of the database missing from the GDS (DRC and LVS ``gds/wires``).
+* DRC M6.W.3 (2): a vertical M6 jog of the macro clock branch at double width.
+* slack: setup -8.3 ps at SS (``pt_in[228]`` to pass-through stage 1, 2 endpoints), hold
+  -3.2 ps at FF (pass-through stage 2 to 3, bit 98).
+* clocks: port skew 63.1 ps at ``u_regs.g_counter[7].snapshot[5]``; clock-pin slew 60.1 ps
+  at ``gen_lane[3].u_lane.payload[44]`` at typical.
+* electrical: slew 0.450 and 0.444 ns on 2 pins, capacitance 23.5 fF on 1 pin.
+* ir: passes (VDD 1.62%, VSS 1.69%); the old pending row is left over.
+
+The ECO script now writes its database before extraction. Its hold margin is 8 ps and its
+setup margin 5 ps, since the route after the first ECO moved slack by up to 9 ps.
+
+Own checks on the ECO's database (``make own-checks``, own-checks-1): four-state reset
+pass; scan flush pass on all 16 chains; IR pass (virus 40.9 mW, VDD 1.12%, VSS 1.28%;
+sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; runs/ir/); SLVT 5.53% of
+37,334 instances, pass; floorplan and scan targets pass; clocks fail on slew at 38 tree
+pins (runs/clocks_summary.txt), with skew 130.5 ps at SS and a least macro lead of 84.5 ps
+at FF in the check's own terms.

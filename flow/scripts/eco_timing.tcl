@@ -61,7 +61,7 @@ if { [eco_misses] == 0 } {
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 400 -verbose
-  repair_timing -setup -setup_margin 0 -max_iterations 400 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 400 -verbose
 
   # Legalize the new and resized cells around the others
   set changed 0
@@ -115,6 +115,12 @@ if { $routed_again } {
   global_connect
 }
 
+# Write the database before extraction
+# Extraction drops the router's patches (minimum-area and corner fills): the
+# first ECO database, written after it, had 15,596 minimum-area markers on M2
+# in sign-off's routing check and two shapes missing from the GDS.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # Timing after the ECO, on a fresh extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -128,5 +134,3 @@ close $out
 puts [join $::summary \n]
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_eco_hold_after.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_eco_setup_after.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -10,9 +10,12 @@ over a 16-bit register ring. It is one flat block in ASAP7 with 14 SRAM macros.
 
 ![Routed layout: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
 
-The design is **not signed off**. It has been routed to a GDS with no router violations,
-setup met and hold missed by up to 15.7 ps at FF; the hold ECO and a complete sign-off run
-that passes are still to come (see Status).
+The design is **not signed off**. The last complete sign-off run (signoff-full-3, on the
+GDS of the first timing ECO, flow files of d5e7e2b) gave FAIL, with 21 checks passing. The
+database before that ECO routed and checked clean (routing, DRC, LVS and IR pass) but missed
+timing by up to 33 ps; the ECO brought timing to within 8 ps, and then lost the router's
+patches by writing its database after extraction, which broke routing, DRC and LVS. That
+order is fixed in the ECO script but not yet run to a sign-off (see Status).
 
 ## Targets and results
 
@@ -21,24 +24,29 @@ the kit's typical-only RAM and register-file models, so those slacks are estimat
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Header rate | at least 900 per us | 900.09 per us | function-3, 87a587f |
-| Match latency | at most 7 cycles | 7 cycles | function-3, 87a587f |
-| Core clock, slow corner (SS 0.63 V 100 C, 5% OCV) | setup slack >= 0 at 1.111 ns | +2.9 ps at placement, ideal clocks (estimate) | place-slots10, 2ba2bd2 |
-| Core clock, routed | setup slack >= 0 | signoff, func: +34 ps at SS, +271 ps at FF | signoff-full-1, 4fe2f84 |
-| Hold, routed | slack >= 0 | signoff: -12.8 ps at FF on 22 endpoints (flow: -15.7 ps) | signoff-full-1, 4fe2f84 |
-| RAM clock lead at FF | at least 50 ps | 35.3 ps (lane 4) to 80.0 ps (cache) | route-2, 4fe2f84 |
-| Hold buffers on RAM inputs | few | 0; worst macro-input hold +14.9 ps | route-2, 4fe2f84 |
-| Clock-pin slew at typical | at most 60 ps | 143 ps, 128 pins over (placement parasitics) | cts-route-1, cb02b25 |
-| Routing | no overflow, no violation | none at global route (M6 at 31.7%), 0 router violations | cts-route-1, cb02b25; route-2, 4fe2f84 |
-| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis, ``SLOTS`` = 10, 14 macros | synth-slots, 5730f68 |
-| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan | place-slots10, 2ba2bd2 |
-| Vt mix | SLVT at most 28% of instances | 6.35% of 29,674 | place-slots10, 2ba2bd2 |
-| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52, flush passes | place-slots10, 2ba2bd2 |
-| Reset | no control output unknown after reset | passes (Icarus, four-state) | reset-x, 4a647f5 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | function-3, 87a587f |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | function-3, 87a587f |
-| Static IR drop | at most 2.4% per rail at virus power | signoff: VSS 3.12% (fails, macro Liberty power counted twice), VDD passes; own check on the placed database: virus 1.44% VDD, 1.60% VSS, sustained 0.87%, 0.97% (estimate) | signoff-full-1, 4fe2f84; ir-placed, 60634ea |
-| DRC and LVS | clean | DRC: 0 beyond a stock block's; LVS passes | signoff-full-1, 4fe2f84 |
+| Header rate | at least 900 per us | 900.09 per us | signoff-full-3, d5e7e2b |
+| Match latency | at most 7 cycles | 7 cycles | signoff-full-3, d5e7e2b |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | -8.3 ps on 2 endpoints (pt_in to pass-through stage 1); +225.6 ps at FF; before the ECO -33.5 ps | signoff-full-3, signoff-base-4, d5e7e2b |
+| Hold, both modes | slack >= 0 | -3.2 ps at FF on 1 endpoint; +3.6 ps at SS; before the ECO -25.0 ps at FF on 274 endpoints | signoff-full-3, signoff-base-4, d5e7e2b |
+| Shift mode | setup, hold, recovery, removal >= 0 | setup +278.9 ps, recovery and removal met; hold as above | signoff-full-3, d5e7e2b |
+| RAM clock lead at FF | at least 50 ps | 75.0 ps (lane 0) to 114.8 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +43.0 ps | eco-1, d5e7e2b |
+| Clock-pin slew at typical | at most 60 ps | 60.1 ps, 1 of 6,786 register pins over; buffer and gate pins up to 2x over (own check) | signoff-full-3, own-checks, d5e7e2b |
+| Port skew | within 5% of the period | 63.1 ps at 1 of 1,834 port registers (limit 55.6 ps) | signoff-full-3, d5e7e2b |
+| Routing | no overflow, no violation | 0 before the ECO; after it 22,978 markers from the lost patches | signoff-base-4, signoff-full-3, d5e7e2b |
+| DRC and LVS | clean | before the ECO: DRC 0 beyond stock, LVS passes; after it: fail (lost patches) | signoff-base-4, signoff-full-3, d5e7e2b |
+| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.62%, VSS 1.69% at 54.4 mW (28.0 mW macros); own check (RTL activity, estimate): virus 1.12% and 1.28%, sustained 1.04% and 1.22%, maps in runs/ir/ | signoff-full-3, own-checks, d5e7e2b |
+| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 26,564), ``SLOTS`` = 10, 14 macros; 37,334 placed | synth-slots, 5730f68; signoff-full-3 |
+| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 54.8% routed | place-slots10, 2ba2bd2; signoff-full-3 |
+| Vt mix | SLVT at most 28% of instances | 5.53% of 37,334 | own-checks, d5e7e2b |
+| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | own-checks, d5e7e2b |
+| Reset | no control output unknown after reset | passes (Icarus, four-state) | own-checks, d5e7e2b |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff-full-3, d5e7e2b |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff-full-3, d5e7e2b |
+
+RTL freeze: the RTL is frozen at commit 878f453 with ``SLOTS`` = 10 and 26,578 synthesized
+cells; core 258.66 x 161.73 um (41,833 um2) and die 262.98 x 166.05 um (43,668 um2) at
+52.5% starting utilization; a 5 x 3 bump array on a 50 um grid (8 VDD, 7 VSS). Details
+are in the specification (Floorplan, RTL freeze). Coverage and mutants run in CI.
 
 ## Documents
 
@@ -90,18 +98,32 @@ A stage is redone when the content of its inputs changes (scripts/content_dates.
 ## Status
 
 Closed: the specification, interface and review table; the Murphi models; the full-size
-RTL at ``SLOTS`` = 10; the reference model and the self-checking testbench; coverage and
-mutants; the constraints for both modes; the flow through placement with its own target,
-Vt, fit, scan flush and four-state reset checks; `signoff run --early` on the placed
-database.
+RTL, frozen at 878f453 with ``SLOTS`` = 10; the reference model and the self-checking
+testbench; coverage and mutants (in CI); the constraints for both modes; the flow to GDS
+with scan stitching, the clock tree with its macro and column branches, the power grid with
+bump sources, and a timing ECO stage; a complete `signoff run --record` (runs/signoff.csv);
+the own checks on the final database, of which the four-state reset, scan flush, IR,
+Vt mix and floorplan and scan targets pass. Review findings 10 to 13 have their runs and
+pass (doc/design_review.rst).
 
-Open, each with its figure in signoff/pending: the first complete `signoff run` on the routed
-GDS (signoff-full-1, 4fe2f84) gave FAIL. It passed the bench, coverage, mutants, gate-level
-simulation, equivalence, placement, routing, power, DRC and LVS. It failed hold by 12.8 ps at FF, the
-shift-mode reset constraint, the port skew at pass-through stage 1, slew on 62 to 69 pins,
-buffers on 16 scan ports, IR drop on VSS (3.12%, with the kit's own macro Liberty power
-counted on top of the specification's 2.0 mW per macro), the record row, and, before their
-configuration was corrected, structure and crossings, which pass since eece813
-(runs/signoff_first_run.rst). Also open:
-the RAM clock lead at the lanes (35 ps against 50 ps at FF) and the clock skew of the gated
-branches (132 ps at SS). RTL freeze has not been declared.
+Open, each with its figure in signoff/pending (signoff-full-3, flow files of d5e7e2b):
+
+- The first ECO wrote its database after extraction, which drops the router's patches:
+  22,978 router markers, DRC rules M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3, and two M2 shapes
+  missing from the GDS (LVS). The database before the ECO had none of these
+  (signoff-base-4). The ECO script now writes first; that order has not been run to a
+  sign-off yet.
+- DRC M6.W.3 at two vertical M6 jogs of the macro clock branch's double-width wires.
+- Setup -8.3 ps at SS on two pass-through input paths, and hold -3.2 ps at FF on one
+  pass-through path, left after the ECO's route moved its repaired slack.
+- Port skew 63.1 ps against 55.6 ps at one gated counter register, and a clock-pin slew of
+  60.1 ps against 60 ps at one register.
+- Slew over 0.32 ns on two pins and capacitance over 23.04 fF on one, at the ECO's own
+  buffer and one other cell.
+- Own clock check: 38 tree pins over 60 ps of slew at typical (27 buffer inputs, 9 clock
+  gate inputs, one buffer output and the register above), worst 150.8 ps at a clock gate;
+  macro clock pins are within it. The repair that met the limit doubled the skew and was
+  not adopted (runs/second_and_third_passes.rst).
+
+Not done: the hand-off views other than the GDS (LEF, Liberty, netlist, SPEF and SDC
+targets), and a sign-off run on the corrected ECO.
