@@ -210,3 +210,9 @@ sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; runs/ir/); SLVT 5.53
 37,334 instances, pass; floorplan and scan targets pass; clocks fail on slew at 38 tree
 pins (runs/clocks_summary.txt), with skew 130.5 ps at SS and a least macro lead of 84.5 ps
 at FF in the check's own terms.
+
+A second ECO run with the corrected script (database written before extraction, 8 ps hold
+and 5 ps setup margins) was started on route-4 at the end of the session. It repaired one
+slew miss, 880 hold buffers (worst +5.6 ps against the 8 ps margin) and ten Vt swaps for
+setup (+6.4 ps) on the extracted database, and its route again stood at 12 markers after
+several iterations when the session ended, so it has no sign-off figures yet.

@@ -125,5 +125,7 @@ Open, each with its figure in signoff/pending (signoff-full-3, flow files of d5e
   macro clock pins are within it. The repair that met the limit doubled the skew and was
   not adopted (runs/second_and_third_passes.rst).
 
-Not done: the hand-off views other than the GDS (LEF, Liberty, netlist, SPEF and SDC
-targets), and a sign-off run on the corrected ECO.
+Not done: `make signoff` from a clean checkout (the recorded run was made on the databases
+built stage by stage in the session); a sign-off run on the corrected ECO, whose run was
+started but not finished (runs/second_and_third_passes.rst); the hand-off views other than
+the GDS (LEF, Liberty, netlist, SPEF and SDC targets).
