@@ -214,5 +214,6 @@ at FF in the check's own terms.
 A second ECO run with the corrected script (database written before extraction, 8 ps hold
 and 5 ps setup margins) was started on route-4 at the end of the session. It repaired one
 slew miss, 880 hold buffers (worst +5.6 ps against the 8 ps margin) and ten Vt swaps for
-setup (+6.4 ps) on the extracted database, and its route again stood at 12 markers after
-several iterations when the session ended, so it has no sign-off figures yet.
+setup (+6.4 ps) on the extracted database. When this record was written its route stood
+at 12 markers after eight iterations, and the run was not finished within the session, so
+it has no sign-off figures.
