@@ -211,3 +211,23 @@ macro is an estimate.
      -
      - reset, scan flush, IR, Vt (5.53% SLVT), targets pass; clocks fail (38 tree pins over 60 ps)
      - second_and_third_passes.rst, ir/, clocks_summary.txt
+   * - eco-2
+     - 6c54af5 (on route-4)
+     - ECO: 1,049 cells, every net routed again, GDS
+     - +0.4 (slow, flow), +225.9 (fast)
+     - 0
+     - +4.7 (slow), +3.2 (fast)
+     - 0
+     - 0 router violations
+     - 37,653 cells, 54.8%
+     - second_and_third_passes.rst
+   * - signoff-full-4
+     - 6c54af5 (GDS of eco-2), ``--record``
+     - Complete sign-off run, verdict FAIL (22 pass)
+     - +8.6 (func SS), +231.4 (func FF)
+     - 0
+     - +3.2 (func FF), +4.7 (func SS)
+     - 0
+     - 0 router violations; DRC 0 beyond stock; LVS pass
+     - IR VDD 1.62%, VSS 1.69% at 54.5 mW; open: 1 clock pin 60.4 ps, port skew 62.5 ps, 2 slew pins; runs/signoff.csv
+     - second_and_third_passes.rst

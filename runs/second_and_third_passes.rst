@@ -211,9 +211,26 @@ sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; runs/ir/); SLVT 5.53
 pins (runs/clocks_summary.txt), with skew 130.5 ps at SS and a least macro lead of 84.5 ps
 at FF in the check's own terms.
 
-A second ECO run with the corrected script (database written before extraction, 8 ps hold
-and 5 ps setup margins) was started on route-4 at the end of the session. It repaired one
-slew miss, 880 hold buffers (worst +5.6 ps against the 8 ps margin) and ten Vt swaps for
-setup (+6.4 ps) on the extracted database. When this record was written its route stood
-at 12 markers after eight iterations, and the run was not finished within the session, so
-it has no sign-off figures.
+Second ECO (eco-2, signoff-full-4)
+----------------------------------
+
+The corrected script (flow files of 6c54af5: database written before extraction, 8 ps hold
+and 5 ps setup margins), run again on route-4. It repaired one slew miss, 880 hold
+endpoints with buffers (worst +5.6 ps against the 8 ps margin) and setup with ten Vt swaps
+(+6.4 ps), 1,049 cells in all, and routed every signal net again (0 markers after the last
+iteration). ``5_9_eco_timing.rpt``::
+
+    routed, after the ECO slow: setup WNS 0.4 ps TNS 0.0 ps, hold WNS 4.7 ps
+    routed, after the ECO fast: setup WNS 225.9 ps TNS 0.0 ps, hold WNS 3.2 ps
+    routed, after the ECO macro clock lead over the mean register arrival, fast: 75.3 to 115.9 ps
+
+Complete sign-off run with ``--record`` on its GDS (signoff-full-4; runs/signoff.csv):
+verdict FAIL, 22 checks passing. Setup +8.6 ps at SS and +231.4 ps at FF, hold +4.7 ps at
+SS and +3.2 ps at FF, shift setup +278.6 ps; routing 0 violations; DRC 0 beyond stock
+(95,492 stock markers); LVS pass with no shape missing from the GDS; IR VDD 1.62% and VSS
+1.69% at 54.5 mW (28.0 mW of it macro power); 37,653 placed cells, 54.8%, 477,950 um of
+wire. What failed, besides pending rows that no longer matched anything: the clock-pin
+slew at one register (60.4 ps against 60 ps at typical), the port skew at one gated
+register (62.5 ps against 55.6 ps) and the slew at two pins at SS (0.418 and 0.413 ns
+against 0.32 ns). signoff/pending now lists those three. The own checks were not run on
+this database in the session.

@@ -10,12 +10,13 @@ over a 16-bit register ring. It is one flat block in ASAP7 with 14 SRAM macros.
 
 ![Routed layout: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
 
-The design is **not signed off**. The last complete sign-off run (signoff-full-3, on the
-GDS of the first timing ECO, flow files of d5e7e2b) gave FAIL, with 21 checks passing. The
-database before that ECO routed and checked clean (routing, DRC, LVS and IR pass) but missed
-timing by up to 33 ps; the ECO brought timing to within 8 ps, and then lost the router's
-patches by writing its database after extraction, which broke routing, DRC and LVS. That
-order is fixed in the ECO script but not yet run to a sign-off (see Status).
+The design is **not signed off**. The last complete sign-off run (signoff-full-4, on the
+GDS of the timing ECO, flow files of 6c54af5) gave FAIL on stale pending rows only; against
+the specification it meets setup (+8.6 ps at SS) and hold (+3.2 ps at FF) in both modes,
+routing, DRC, LVS and IR drop, and it leaves three small items open: the clock-pin slew at
+one register (60.4 ps against 60 ps), the port skew at one gated register (62.5 ps against
+55.6 ps) and the slew at two pins (0.418 ns against 0.32 ns). Each is a row in
+signoff/pending (see Status).
 
 ## Targets and results
 
@@ -24,24 +25,24 @@ the kit's typical-only RAM and register-file models, so those slacks are estimat
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Header rate | at least 900 per us | 900.09 per us | signoff-full-3, d5e7e2b |
-| Match latency | at most 7 cycles | 7 cycles | signoff-full-3, d5e7e2b |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | -8.3 ps on 2 endpoints (pt_in to pass-through stage 1); +225.6 ps at FF; before the ECO -33.5 ps | signoff-full-3, signoff-base-4, d5e7e2b |
-| Hold, both modes | slack >= 0 | -3.2 ps at FF on 1 endpoint; +3.6 ps at SS; before the ECO -25.0 ps at FF on 274 endpoints | signoff-full-3, signoff-base-4, d5e7e2b |
-| Shift mode | setup, hold, recovery, removal >= 0 | setup +278.9 ps, recovery and removal met; hold as above | signoff-full-3, d5e7e2b |
-| RAM clock lead at FF | at least 50 ps | 75.0 ps (lane 0) to 114.8 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +43.0 ps | eco-1, d5e7e2b |
-| Clock-pin slew at typical | at most 60 ps | 60.1 ps, 1 of 6,786 register pins over; buffer and gate pins up to 2x over (own check) | signoff-full-3, own-checks, d5e7e2b |
-| Port skew | within 5% of the period | 63.1 ps at 1 of 1,834 port registers (limit 55.6 ps) | signoff-full-3, d5e7e2b |
-| Routing | no overflow, no violation | 0 before the ECO; after it 22,978 markers from the lost patches | signoff-base-4, signoff-full-3, d5e7e2b |
-| DRC and LVS | clean | before the ECO: DRC 0 beyond stock, LVS passes; after it: fail (lost patches) | signoff-base-4, signoff-full-3, d5e7e2b |
-| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.62%, VSS 1.69% at 54.4 mW (28.0 mW macros); own check (RTL activity, estimate): virus 1.12% and 1.28%, sustained 1.04% and 1.22%, maps in runs/ir/ | signoff-full-3, own-checks, d5e7e2b |
-| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 26,564), ``SLOTS`` = 10, 14 macros; 37,334 placed | synth-slots, 5730f68; signoff-full-3 |
-| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 54.8% routed | place-slots10, 2ba2bd2; signoff-full-3 |
+| Header rate | at least 900 per us | 900.09 per us | signoff-full-4, 6c54af5 |
+| Match latency | at most 7 cycles | 7 cycles | signoff-full-4, 6c54af5 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +8.6 ps; +231.4 ps at FF; before the ECO -33.5 ps | signoff-full-4, 6c54af5; signoff-base-4, d5e7e2b |
+| Hold, both modes | slack >= 0 | +3.2 ps at FF, +4.7 ps at SS; before the ECO -25.0 ps at FF on 274 endpoints | signoff-full-4, 6c54af5; signoff-base-4, d5e7e2b |
+| Shift mode | setup, hold, recovery, removal >= 0 | setup +278.6 ps; hold, recovery and removal met | signoff-full-4, 6c54af5 |
+| RAM clock lead at FF | at least 50 ps | 75.3 ps (lane 0) to 115.9 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +43.8 ps | eco-2, 6c54af5 |
+| Clock-pin slew at typical | at most 60 ps | 60.4 ps, 1 of 6,786 register pins over; buffer and gate pins up to 150.8 ps (own check, eco-1) | signoff-full-4, 6c54af5; own-checks-1, d5e7e2b |
+| Port skew | within 5% of the period | 62.5 ps at 1 of 1,834 port registers (limit 55.6 ps) | signoff-full-4, 6c54af5 |
+| Routing | no overflow, no violation | 0 router violations, 477,950 um of wire | signoff-full-4, 6c54af5 |
+| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | signoff-full-4, 6c54af5 |
+| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.62%, VSS 1.69% at 54.5 mW (28.0 mW macros); own check (RTL activity, estimate, eco-1): virus 1.12% and 1.28%, sustained 1.04% and 1.22%, maps in runs/ir/ | signoff-full-4, 6c54af5; own-checks-1, d5e7e2b |
+| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 26,564), ``SLOTS`` = 10, 14 macros; 37,653 placed | synth-slots, 5730f68; signoff-full-4 |
+| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 54.8% routed | place-slots10, 2ba2bd2; signoff-full-4 |
 | Vt mix | SLVT at most 28% of instances | 5.53% of 37,334 | own-checks, d5e7e2b |
 | Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | own-checks, d5e7e2b |
 | Reset | no control output unknown after reset | passes (Icarus, four-state) | own-checks, d5e7e2b |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff-full-3, d5e7e2b |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff-full-3, d5e7e2b |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff-full-4, 6c54af5 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff-full-4, 6c54af5 |
 
 RTL freeze: the RTL is frozen at commit 878f453 with ``SLOTS`` = 10 and 26,578 synthesized
 cells; core 258.66 x 161.73 um (41,833 um2) and die 262.98 x 166.05 um (43,668 um2) at
@@ -101,31 +102,24 @@ Closed: the specification, interface and review table; the Murphi models; the fu
 RTL, frozen at 878f453 with ``SLOTS`` = 10; the reference model and the self-checking
 testbench; coverage and mutants (in CI); the constraints for both modes; the flow to GDS
 with scan stitching, the clock tree with its macro and column branches, the power grid with
-bump sources, and a timing ECO stage; a complete `signoff run --record` (runs/signoff.csv);
-the own checks on the final database, of which the four-state reset, scan flush, IR,
-Vt mix and floorplan and scan targets pass. Review findings 10 to 13 have their runs and
-pass (doc/design_review.rst).
+bump sources, and the timing ECO on the routed database; a complete `signoff run --record`
+(signoff-full-4, runs/signoff.csv) that meets setup, hold, routing, DRC, LVS and IR; the own
+checks on the first ECO's database, of which the four-state reset, scan flush, IR, Vt mix
+and floorplan and scan targets pass. Review findings 10 to 13 have their runs and pass
+(doc/design_review.rst).
 
-Open, each with its figure in signoff/pending (signoff-full-3, flow files of d5e7e2b):
+Open, each with its figure in signoff/pending (signoff-full-4, flow files of 6c54af5):
 
-- The first ECO wrote its database after extraction, which drops the router's patches:
-  22,978 router markers, DRC rules M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3, and two M2 shapes
-  missing from the GDS (LVS). The database before the ECO had none of these
-  (signoff-base-4). The ECO script now writes first; that order has not been run to a
-  sign-off yet.
-- DRC M6.W.3 at two vertical M6 jogs of the macro clock branch's double-width wires.
-- Setup -8.3 ps at SS on two pass-through input paths, and hold -3.2 ps at FF on one
-  pass-through path, left after the ECO's route moved its repaired slack.
-- Port skew 63.1 ps against 55.6 ps at one gated counter register, and a clock-pin slew of
-  60.1 ps against 60 ps at one register.
-- Slew over 0.32 ns on two pins and capacitance over 23.04 fF on one, at the ECO's own
-  buffer and one other cell.
-- Own clock check: 38 tree pins over 60 ps of slew at typical (27 buffer inputs, 9 clock
-  gate inputs, one buffer output and the register above), worst 150.8 ps at a clock gate;
-  macro clock pins are within it. The repair that met the limit doubled the skew and was
-  not adopted (runs/second_and_third_passes.rst).
+- Clock-pin slew 60.4 ps against 60 ps at typical at one register,
+  ``gen_lane[3].u_lane.payload[44]``.
+- Port skew 62.5 ps against 55.6 ps at one port register behind a moved clock gate,
+  ``u_regs.g_counter[7].snapshot[5]``.
+- Slew over 0.32 ns at SS on two pins (0.418 ns and, at the ECO's own buffer, 0.413 ns).
+- Own clock check (on the first ECO's database): 38 tree pins over 60 ps of slew at
+  typical, worst 150.8 ps at a clock gate; macro clock pins are within it. The repair that
+  met the limit doubled the skew and was not adopted (runs/second_and_third_passes.rst).
 
 Not done: `make signoff` from a clean checkout (the recorded run was made on the databases
-built stage by stage in the session); a sign-off run on the corrected ECO, whose run was
-started but not finished (runs/second_and_third_passes.rst); the hand-off views other than
-the GDS (LEF, Liberty, netlist, SPEF and SDC targets).
+built stage by stage in the session, with the committed scripts); the own checks on the
+second ECO's database; the hand-off views other than the GDS (LEF, Liberty, netlist, SPEF
+and SDC targets).
