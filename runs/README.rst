@@ -231,3 +231,13 @@ macro is an estimate.
      - 0 router violations; DRC 0 beyond stock; LVS pass
      - IR VDD 1.62%, VSS 1.69% at 54.5 mW; open: 1 clock pin 60.4 ps, port skew 62.5 ps, 2 slew pins; runs/signoff.csv
      - second_and_third_passes.rst
+   * - own-checks-2
+     - 37f07f2 (database of eco-2)
+     - ``make own-checks``
+     -
+     -
+     -
+     -
+     -
+     - reset, scan flush, IR, Vt (5.50% SLVT), targets pass; clocks fail (38 tree pins over 60 ps, worst 148.5 ps)
+     - second_and_third_passes.rst, ir/, clocks_summary.txt

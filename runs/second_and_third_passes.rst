@@ -232,5 +232,10 @@ SS and +3.2 ps at FF, shift setup +278.6 ps; routing 0 violations; DRC 0 beyond 
 wire. What failed, besides pending rows that no longer matched anything: the clock-pin
 slew at one register (60.4 ps against 60 ps at typical), the port skew at one gated
 register (62.5 ps against 55.6 ps) and the slew at two pins at SS (0.418 and 0.413 ns
-against 0.32 ns). signoff/pending now lists those three. The own checks were not run on
-this database in the session.
+against 0.32 ns). signoff/pending now lists those three.
+
+Own checks on this database (own-checks-2, ``make own-checks`` at 37f07f2): four-state
+reset pass; scan flush pass on all 16 chains; IR pass (virus 41.0 mW, VDD 1.12%, VSS 1.28%;
+sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; maps in runs/ir/); SLVT 5.50%
+of 37,653 instances; floorplan and scan targets pass; clocks fail on slew at 38 tree pins,
+worst 148.5 ps at a clock gate (runs/clocks_summary.txt), skew 130.0 ps at SS.

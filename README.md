@@ -31,16 +31,16 @@ the kit's typical-only RAM and register-file models, so those slacks are estimat
 | Hold, both modes | slack >= 0 | +3.2 ps at FF, +4.7 ps at SS; before the ECO -25.0 ps at FF on 274 endpoints | signoff-full-4, 6c54af5; signoff-base-4, d5e7e2b |
 | Shift mode | setup, hold, recovery, removal >= 0 | setup +278.6 ps; hold, recovery and removal met | signoff-full-4, 6c54af5 |
 | RAM clock lead at FF | at least 50 ps | 75.3 ps (lane 0) to 115.9 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +43.8 ps | eco-2, 6c54af5 |
-| Clock-pin slew at typical | at most 60 ps | 60.4 ps, 1 of 6,786 register pins over; buffer and gate pins up to 150.8 ps (own check, eco-1) | signoff-full-4, 6c54af5; own-checks-1, d5e7e2b |
+| Clock-pin slew at typical | at most 60 ps | 60.4 ps, 1 of 6,786 register pins over; buffer and gate pins up to 148.5 ps (own check) | signoff-full-4, 6c54af5; own-checks-2, 37f07f2 |
 | Port skew | within 5% of the period | 62.5 ps at 1 of 1,834 port registers (limit 55.6 ps) | signoff-full-4, 6c54af5 |
 | Routing | no overflow, no violation | 0 router violations, 477,950 um of wire | signoff-full-4, 6c54af5 |
 | DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | signoff-full-4, 6c54af5 |
-| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.62%, VSS 1.69% at 54.5 mW (28.0 mW macros); own check (RTL activity, estimate, eco-1): virus 1.12% and 1.28%, sustained 1.04% and 1.22%, maps in runs/ir/ | signoff-full-4, 6c54af5; own-checks-1, d5e7e2b |
+| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.62%, VSS 1.69% at 54.5 mW (28.0 mW macros); own check (RTL activity, estimate): virus 1.12% and 1.28%, sustained 1.04% and 1.22%, maps in runs/ir/ | signoff-full-4, 6c54af5; own-checks-2, 37f07f2 |
 | Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 26,564), ``SLOTS`` = 10, 14 macros; 37,653 placed | synth-slots, 5730f68; signoff-full-4 |
 | Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 54.8% routed | place-slots10, 2ba2bd2; signoff-full-4 |
-| Vt mix | SLVT at most 28% of instances | 5.53% of 37,334 | own-checks, d5e7e2b |
-| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | own-checks, d5e7e2b |
-| Reset | no control output unknown after reset | passes (Icarus, four-state) | own-checks, d5e7e2b |
+| Vt mix | SLVT at most 28% of instances | 5.50% of 37,653 | own-checks-2, 37f07f2 |
+| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | own-checks-2, 37f07f2 |
+| Reset | no control output unknown after reset | passes (Icarus, four-state) | own-checks-2, 37f07f2 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff-full-4, 6c54af5 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff-full-4, 6c54af5 |
 
@@ -104,8 +104,8 @@ testbench; coverage and mutants (in CI); the constraints for both modes; the flo
 with scan stitching, the clock tree with its macro and column branches, the power grid with
 bump sources, and the timing ECO on the routed database; a complete `signoff run --record`
 (signoff-full-4, runs/signoff.csv) that meets setup, hold, routing, DRC, LVS and IR; the own
-checks on the first ECO's database, of which the four-state reset, scan flush, IR, Vt mix
-and floorplan and scan targets pass. Review findings 10 to 13 have their runs and pass
+checks on the final database (own-checks-2), of which the four-state reset, scan flush,
+IR, Vt mix and floorplan and scan targets pass. Review findings 10 to 13 have their runs and pass
 (doc/design_review.rst).
 
 Open, each with its figure in signoff/pending (signoff-full-4, flow files of 6c54af5):
@@ -115,11 +115,11 @@ Open, each with its figure in signoff/pending (signoff-full-4, flow files of 6c5
 - Port skew 62.5 ps against 55.6 ps at one port register behind a moved clock gate,
   ``u_regs.g_counter[7].snapshot[5]``.
 - Slew over 0.32 ns at SS on two pins (0.418 ns and, at the ECO's own buffer, 0.413 ns).
-- Own clock check (on the first ECO's database): 38 tree pins over 60 ps of slew at
-  typical, worst 150.8 ps at a clock gate; macro clock pins are within it. The repair that
+- Own clock check on the final database: 38 tree pins over 60 ps of slew at typical
+  (27 buffer inputs, 9 clock gate inputs, one buffer output, one register), worst 148.5 ps
+  at a clock gate; macro clock pins are within it. The repair that
   met the limit doubled the skew and was not adopted (runs/second_and_third_passes.rst).
 
 Not done: `make signoff` from a clean checkout (the recorded run was made on the databases
-built stage by stage in the session, with the committed scripts); the own checks on the
-second ECO's database; the hand-off views other than the GDS (LEF, Liberty, netlist, SPEF
+built stage by stage in the session, with the committed scripts); the hand-off views other than the GDS (LEF, Liberty, netlist, SPEF
 and SDC targets).
