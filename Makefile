@@ -25,6 +25,7 @@ help:
 	@echo "make eco               flow to GDS with the timing ECO on the routed database"
 	@echo "make signoff           flow to GDS, the whole sign-off run and the project's own checks"
 	@echo "make signoff-record    the whole sign-off run, writing runs/signoff.csv"
+	@echo "make handoff           views for chip integration under $(BUILD)/handoff (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)"
 
 # Testbench
 include tb/bench.mk
@@ -46,6 +47,7 @@ include model/model.mk
 
 # Flow
 include flow/flow.mk
+include flow/handoff.mk
 
 # Flow stages follow the content of their inputs, not their dates
 .PHONY: content-dates
@@ -83,11 +85,13 @@ check-sources:
 ci: signoff-function reset-x flow-ci check-sources signoff-early
 
 # The whole sign-off: the flow to GDS, the sign-off run and the project's own
-# checks on the final database. Every part runs, and any failure fails the target.
+# checks on the final database, then the hand-off views. Every part runs, and any
+# failure fails the target.
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 signoff-run:
