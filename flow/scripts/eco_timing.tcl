@@ -17,6 +17,13 @@ load_design 5_9_routed.odb 5_9_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Bar the flow's excluded cells, but keep the kit's delay cells for hold
+# The stage loads the database without the flow's dont-use list, so the ECOs
+# of the fourth pass used HB4xp67 for 1,038 hold buffers (routed with no
+# marker) and left an HB1xp67 on a 121 um wire (0.413 ns of slew at SS).
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
 # Extracted parasitics at both corners, written by eco_extract.tcl
 read_spef -corner slow $::env(RESULTS_DIR)/5_9_routed.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_9_routed.spef
@@ -62,6 +69,9 @@ if { [eco_misses] == 0 } {
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 400 -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 400 -verbose
+
+  # Repair the slew and load that hold buffers and resizing left
+  repair_design -slew_margin 0 -cap_margin 0
 
   # Legalize the new and resized cells around the others
   set changed 0
