@@ -84,6 +84,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_hooks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_BUF_DISTANCE = 40
+
+# Cluster the clock gates within 50 um, as the tree builder does the registers
+# Its default for them (groups of four up to 168 um across) gave gate inputs
+# 123 ps of slew at typical. CTS_ARGS replaces the flags built from the
+# settings above, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list {$(CTS_BUF_LIST)} -macro_clustering_max_diameter 50
 export MACRO_CLOCK_TAP = clknet_0_clk_core
 
 # Routing

@@ -10,6 +10,16 @@ source /opt/signoff/sdc.tcl
 source $::env(FLOW_SCRIPTS)/gate_balance.tcl
 balance_gates clk_core
 detailed_placement
+
+# Drive the root net with the strongest clock buffer
+# Its branches reach both core edges and the macro split, and a BUFx8 left
+# 64 to 71 ps of slew at their inputs.
+set root [[ord::get_db_block] findInst clkbuf_0_clk_core]
+$root swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+# Repeat the long tree wires
+source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
+repeat_clock_nets 60 BUFx12_ASAP7_75t_L
 tune_columns
 global_connect
 
