@@ -1,0 +1,205 @@
+Estoril-RRT integration
+=======================
+
+Estoril-RRT is the RDMA-read and atomic response tracker of the InfiniBand-to-Ethernet
+gateway, one per 200 Gb/s port. You receive it as one flat hard block, ``estoril_rrt``, in
+ASAP7. It contains 12 RAMs (``fakeram_256x128``) and 2 register files
+(``fakeregfile_128x64``) and runs on two clocks, ``clk_core`` at 900 MHz and ``clk_ring``.
+Its outline is 262.98 x 166.05 um, with a core of 258.66 x 161.73 um centred in it
+(*Estoril-RRT specification*, RTL freeze). The ports, their protocols and the reset lengths
+are given in the *Estoril-RRT interface* (Ports, Resets).
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views under build/handoff from the final database, which is
+the one left by the timing ECO (``make eco``). ``make signoff`` ends with ``make handoff``
+and ``make handoff-check``. The state of the views is given in the README (Status).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made by
+   * - ``estoril_rrt.gds``
+     - Layout of the block
+     - Copy of the final GDS
+   * - ``estoril_rrt.lef``
+     - Abstract with outline, pins, supply straps and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``estoril_rrt.v``
+     - Netlist without power pins, and without fill, tap and decap cells
+     - ``write_verilog``
+   * - ``estoril_rrt.spef``
+     - Parasitics of the final layout
+     - Copy of the flow's extraction
+   * - ``estoril_rrt_slow.lib``, ``estoril_rrt_fast.lib``, ``estoril_rrt_typical.lib``
+     - Timing model of mode func, cell ``estoril_rrt`` in library ``estoril_rrt_slow``,
+       ``estoril_rrt_fast`` or ``estoril_rrt_typical``
+     - ``write_timing_model``, one OpenROAD session per corner
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/flow.sdc``
+     - Constraints of the two modes, and the flow's constraints that func.sdc reads
+     - Copies of constraints/
+
+The slow model uses the kit's slow cell libraries (0.63 V, 100 C), the fast model the fast
+ones (0.77 V, 0 C) and the typical model the typical ones (0.70 V, 25 C). Each model is
+written in a separate session with only its corner's libraries loaded, because with
+several corners in one session the fast model took the slow clock-to-output. The session
+reads the final database, the SPEF and the func constraints with propagated clocks. Its
+copy of the constraints has no ``set_driving_cell``, since the model would otherwise count
+the clock port's driver into every arc. The netlist instantiates ASAP7 cells of the LVT and
+SLVT libraries and the 14 macros, so you need the kit's views to read it.
+
+``make handoff-check`` checks the views as they stand, without building them. It fails
+when a view is missing or empty, when the abstract's pins differ from the netlist's ports or
+lack a power and a ground pin, when a model's pins differ from the netlist's ports or its
+library is misnamed, and when the fast model's worst clock-to-output is not below the slow
+model's. ``make handoff-check-fail`` takes ``clk_ring`` out of a copy of the abstract and
+passes only if the check refuses that copy on the missing pin.
+
+
+Placing the block
+-----------------
+
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left corner of the
+outline. It is drawn in R0, the only orientation in which the block was laid out and
+checked, and the sides below are those of R0. Signal pins sit on the outline edge, on M5
+at the north and south edges and on M4 at the west and east edges. The budgets and loads
+are the ones the block was closed with (*Estoril-RRT specification*, Port timing), and
+every input was driven by a ``BUFx2_ASAP7_75t_L``. A budget is the time left outside the
+block for an input or an output, and the scan budget is 40% of the period of its clock.
+Minimum delays are zero.
+
+========================  ================  ============  ======  ====================
+Ports                     Side, layer       Clock         Budget  Load
+========================  ================  ============  ======  ====================
+``s_req_*``, ``s_rsp_*``  North, M5         ``clk_core``  450 ps  2 fF on ``tready``
+``m_dsc_*``, ``m_rpl_*``  South, M5         ``clk_core``  500 ps  4 fF
+``pt_in``, ``pt_out``     West, east, M4    ``clk_core``  600 ps  8 fF on ``pt_out``
+``ring_*``                South, M5         ``clk_ring``  2.5 ns  4 fF
+``scan_*``                South, M5         See Test      40%     4 fF on ``scan_out``
+``clk_*``, ``rst_*``      South centre, M5
+========================  ================  ============  ======  ====================
+
+Bit *i* of ``pt_in`` and bit *i* of ``pt_out`` lie at the same height, with bit 0
+southmost, and the bus can run straight across the block.
+
+The abstract is written with ``-bloat_occupied_layers``, which obstructs each layer the
+block uses over the whole outline rather than only where it has shapes. A top-level route
+may cross the block only on a layer that the block does not use. The block uses M1 to M7
+for signals and M8 and M9 for power. All nine metal layers are therefore blocked, as are
+the LVT and SLVT implant layers, and you route around the block.
+
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. In the abstract they are M9 straps (USE POWER and
+USE GROUND), 2 um wide and running north to south across the core in a VDD and VSS pair
+every 10 um. M8 straps of the same width and pitch run west to east below them.
+
+The block is fed through a bump array over its core, with 5 x 3 bumps on a 50 um grid
+centred on the core, VDD and VSS in a checkerboard (8 VDD, 7 VSS) and 20 um pads. Each pad
+lies over two M9 straps of its rail where they cross two M8 straps, and these four
+crossings are its feed points, 32 for VDD and 28 for VSS (*Estoril-RRT specification*, RTL
+freeze and Power grid and IR drop). The corner bumps are VDD, and the middle bump, at
+(131.49, 83.025) um in the abstract's coordinates, is VSS. signoff/power_sources.toml lists
+the feed points in the same coordinates. The IR results of the block hold for these feed
+points, and your bumps must land on them.
+
+The IR drop budget of the block is at most 3% per rail at 1.25 times the virus
+power, which sign-off checks as 2.4% at the virus power (*Estoril-RRT specification*, Power
+grid and IR drop). It is counted from the feed points to the cells, and the drop in your
+grid, bumps and package adds to it.
+
+
+Clocks and timing
+-----------------
+
+============  ====================================  =====
+Clock         func                                  shift
+============  ====================================  =====
+``clk_core``  1.111 ns                              10 ns
+``clk_ring``  5.0 ns, asynchronous to ``clk_core``  10 ns
+============  ====================================  =====
+
+Both clocks enter at the centre of the south edge (*Estoril-RRT specification*, Bands and
+pins, Clock tree). The ``clk_core`` trunk runs north from there through the middle
+channel, and the ``clk_ring`` tree stays in the south band next to the ring pins. The only
+crossing between the clocks is the register access handshake, which is synchronized inside
+the block, and you treat the two clocks as asynchronous at the top.
+
+Every port budget is counted from the mean clock arrival at the block's registers, not
+from the clock pin. At the top, those registers see the clock later than the pin by the
+block's insertion delay, which the timing models carry as clock-tree-path arcs on
+``clk_core`` and ``clk_ring``. The models' port arcs refer to the clock pins and include
+that delay. Balance your clock tree against these arcs.
+
+Inside the block, the clock pins of the RAMs and register files hang on a shorter branch
+and lead the registers by at least 50 ps at FF, which keeps hold at the RAM inputs without
+delay buffers (*Estoril-RRT specification*, RAM clock lead). It needs nothing from you.
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released through a
+two-flop synchronizer in their own domain inside the block. The models hold a setup arc
+from each reset to its clock and an arc from each reset to the handshake outputs that it
+forces low.
+
+sdc/func.sdc and sdc/shift.sdc are the delivered mode constraints, which sign-off reads.
+func.sdc reads flow.sdc from the same folder and holds ``scan_en`` and ``scan_mode`` at 0.
+Note that func.sdc (through flow.sdc) and shift.sdc source the sign-off tool's SDC
+helper, /opt/signoff/sdc.tcl, which is installed with the sign-off command. Each port budget
+refers to the clock pin of the block register nearest the mean arrival, so the constraints
+name register pins inside the block and need its netlist, read in OpenROAD or OpenSTA. A
+top that reads them needs the helper, and it must set the Tcl variable
+``::clock_tree_built`` to 1 first, as the model script does, because the budgets otherwise
+count from the ideal clock edge. A top without the helper uses the timing models.
+
+
+Test
+----
+
+The block has full scan with 16 chains (*Estoril-RRT specification*, Test). Chains never
+mix domains and hold no lockup latch. In functional operation you hold ``scan_en`` and
+``scan_mode`` low.
+
+=====================================  ======================================================
+Port                                   Shift mode
+=====================================  ======================================================
+``scan_en``, ``scan_mode``             Both 1, and the port resets bypass their synchronizers
+``clk_core``, ``clk_ring``             Both carry the 100 MHz shift clock
+``scan_in[14:0]``, ``scan_out[14:0]``  Chains 0 to 14, core domain
+``scan_in[15]``, ``scan_out[15]``      Chain 15, ring domain
+=====================================  ======================================================
+
+In shift mode all ports have a budget of 40% of the shift period. The four synchronizer
+flops are the only flops outside the chains. The tester must hold both resets steady while
+the chains shift, and shift.sdc times them as ports. The clock gates (``ICGx1``) take
+``scan_en`` as their test enable.
+
+The scan flop, ``SDFHx1``, has only a QN output, so each flop inverts the chain. A bit
+shifted through a chain of *n* flops comes out inverted when *n* is odd. Patterns must
+therefore follow the chain lengths in the delivered netlist.
+
+
+Caveats
+-------
+
+* The kit's RAM and register-file Liberty views are typical-only and are read unchanged at
+  all three corners. Arcs through the macros in the slow and fast models are therefore
+  estimates.
+* The models describe mode func only. ``scan_en`` and ``scan_mode`` have no arcs in them,
+  and there is no model of the shift mode.
+* ``write_timing_model`` writes ``VDD`` and ``VSS`` as plain input pins of zero
+  capacitance rather than ``pg_pin`` groups. They carry no arcs. Take the supplies from
+  the abstract.
+* The models' ``area`` attribute is the sum of the cell areas, not the outline. OpenSTA
+  writes it without a trailing semicolon and reads it back. Other Liberty readers were not
+  tried.
+* The SPEF is the flow's single extraction, and all three models were written with it.
+  Sign-off extracts each corner itself.
+* The GDS holds ``fakeram_256x128`` and ``fakeregfile_128x64`` as empty cells, because the
+  kit has no layout for them.
+* The block is not signed off (README, Status). Its open items are listed in
+  signoff/pending and in the README.
