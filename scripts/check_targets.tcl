@@ -327,16 +327,22 @@ if { $stage == "placed" } {
     return {}
   }
 
-  # The port hangs on the last QN net, or behind an output buffer
-  proc reaches_port { net port } {
+  # The port hangs on the last QN net, or behind output buffers
+  # Placement repair buffers long wires, so a chain's end can reach its port
+  # through more than one buffer (chain 0 through two on the fourth pass).
+  proc reaches_port { net port {depth 0} } {
     if { [$port getNet] == $net } {
       return 1
+    }
+    if { $depth >= 8 } {
+      return 0
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { ![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
         foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] == [$port getNet] } {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL"
+               && [reaches_port [$output getNet] $port [expr { $depth + 1 }]] } {
             return 1
           }
         }
