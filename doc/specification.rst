@@ -639,11 +639,19 @@ registers come more than 15 ps after the mean are moved up the tree, at most six
 one net. The pass-through columns get branches of their own, tuned against the port
 register window.
 
-The clock slew at typical is at most 60 ps at every register and macro clock pin. The own
-clock check also reads every buffer and clock gate pin of the tree, and there the tree
-builder's upper nets and the nets to moved clock gates exceed 60 ps (runs, second and third
-passes): this is open. Upsizing and splitting those nets met the slew but doubled the
-skew, so the tree as built is kept until a balanced repair is found.
+The tree builder places its level buffers at the centres of its regions. Over the RAM
+band those centres fall on RAMs, so the buffers are legalized into the channels and their
+nets cross the band. Three settings keep the tree's own nets short. The clock gates are
+clustered within 50 um, as the registers are (the builder's default for gates allowed
+168 um). The root buffer is a BUFx24, since its five branches reach both core edges and
+the macro split. After the gate balance, each group of buffer or gate loads that lies 60
+um or more from its driver gets a BUFx12 repeater halfway between the two. A repeater on a
+wire that long costs about the delay that it saves, so the tree stays balanced. The
+leaf nets to registers and the macro and column branches are left as built.
+
+The clock slew at typical must be at most 60 ps at every pin of the tree: register and
+macro clock pins, which sign-off reads, and buffer and clock gate pins, which the own clock
+check reads at every corner and mode.
 
 RAM clock lead
 ~~~~~~~~~~~~~~
