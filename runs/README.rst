@@ -210,7 +210,7 @@ macro is an estimate.
      -
      -
      - reset, scan flush, IR, Vt (5.53% SLVT), targets pass; clocks fail (38 tree pins over 60 ps)
-     - second_and_third_passes.rst, ir/, clocks_summary.txt
+     - second_and_third_passes.rst
    * - eco-2
      - 6c54af5 (on route-4)
      - ECO: 1,049 cells, every net routed again, GDS
@@ -240,4 +240,34 @@ macro is an estimate.
      -
      -
      - reset, scan flush, IR, Vt (5.50% SLVT), targets pass; clocks fail (38 tree pins over 60 ps, worst 148.5 ps)
-     - second_and_third_passes.rst, ir/, clocks_summary.txt
+     - second_and_third_passes.rst (maps and clock summary since replaced by release-1)
+   * - cts-trial-1 to cts-trial-9
+     - worktree of c38e079; trial 9 is 6860166
+     - Clock tree and its repair (4 threads), own clock check with placement parasitics
+     - +19.4 (trial 9)
+     - 0
+     - +11.9 (slow), +3.8 (fast)
+     -
+     -
+     - tree pins over 60 ps: 38 before, 2 with trial 9 (worst 65.7 ps); skew SS 131.7 to 93.4 ps
+     - release_pass.rst
+   * - clean-1
+     - c38e079, clean checkout (ECO script of 2c9056a)
+     - ``make signoff``: flow, ECO, GDS, sign-off, own checks
+     - +13.8 (func SS)
+     - 0
+     - +2.9 (func FF)
+     - 0
+     - 0 router violations; DRC 0 beyond stock; LVS pass
+     - verdict FAIL (27 pass): 15 clock pins over 60 ps; IR VDD 1.59%, VSS 1.56%; own clock check 57 pins over
+     - release_pass.rst
+   * - release-1
+     - 6860166, clean checkout
+     - ``make signoff``: flow, ECO, GDS, sign-off, own checks, hand-off views; then ``--record``
+     - +4.4 (func SS), +242.8 (func FF); -24.1 before the ECO
+     - 0
+     - +1.5 (func FF), +8.5 (func SS)
+     - 0
+     - 0 router violations; DRC 0 beyond stock; LVS pass
+     - verdict FAIL (27 pass): 24 clock pins over 60 ps, 44 pins over 0.32 ns on one net; IR VDD 1.59%, VSS 1.62% at 54.7 mW; 36,844 cells, 55%; own clock check 26 pins over; runs/signoff.csv
+     - release_pass.rst, ir/, clocks_summary.txt

@@ -206,9 +206,9 @@ setup margin 5 ps, since the route after the first ECO moved slack by up to 9 ps
 
 Own checks on the ECO's database (``make own-checks``, own-checks-1): four-state reset
 pass; scan flush pass on all 16 chains; IR pass (virus 40.9 mW, VDD 1.12%, VSS 1.28%;
-sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; runs/ir/); SLVT 5.53% of
+sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; maps since replaced by release-1's); SLVT 5.53% of
 37,334 instances, pass; floorplan and scan targets pass; clocks fail on slew at 38 tree
-pins (runs/clocks_summary.txt), with skew 130.5 ps at SS and a least macro lead of 84.5 ps
+pins (a clock summary since replaced by release-1's), with skew 130.5 ps at SS and a least macro lead of 84.5 ps
 at FF in the check's own terms.
 
 Second ECO (eco-2, signoff-full-4)
@@ -236,6 +236,6 @@ against 0.32 ns). signoff/pending now lists those three.
 
 Own checks on this database (own-checks-2, ``make own-checks`` at 37f07f2): four-state
 reset pass; scan flush pass on all 16 chains; IR pass (virus 41.0 mW, VDD 1.12%, VSS 1.28%;
-sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; maps in runs/ir/); SLVT 5.50%
+sustained 36.8 mW, 1.04% and 1.22%; RTL activity, estimate; its maps were replaced in runs/ir/ by those of release-1); SLVT 5.50%
 of 37,653 instances; floorplan and scan targets pass; clocks fail on slew at 38 tree pins,
-worst 148.5 ps at a clock gate (runs/clocks_summary.txt), skew 130.0 ps at SS.
+worst 148.5 ps at a clock gate (the clock summary in runs/ has since been replaced by release-1's), skew 130.0 ps at SS.

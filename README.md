@@ -10,13 +10,15 @@ over a 16-bit register ring. It is one flat block in ASAP7 with 14 SRAM macros.
 
 ![Routed layout: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
 
-The design is **not signed off**. The last complete sign-off run (signoff-full-4, on the
-GDS of the timing ECO, flow files of 6c54af5) gave FAIL on stale pending rows only; against
-the specification it meets setup (+8.6 ps at SS) and hold (+3.2 ps at FF) in both modes,
-routing, DRC, LVS and IR drop, and it leaves three small items open: the clock-pin slew at
-one register (60.4 ps against 60 ps), the port skew at one gated register (62.5 ps against
-55.6 ps) and the slew at two pins (0.418 ns against 0.32 ns). Each is a row in
-signoff/pending (see Status).
+The design is **not signed off**. The release run, release-1, is `make signoff` from a clean
+checkout of 6860166 (runs/release_pass.rst). It reached GDS and ran every check in both
+modes. Its sign-off run gave FAIL, with 27 groups passing, because the pending list then
+held a stale row. With the list brought up to date, the recorded run on the same database
+gave SIGNOFF OPEN: every miss is a pending row. It meets setup (+4.4 ps at SS) and
+hold (+1.5 ps at FF) in both modes, port skew, routing, DRC, LVS and IR drop. Three items
+are open, each a row in signoff/pending: the clock-pin slew at 24 lane registers (70.0 ps
+against 60 ps), the pin slew on one 111-load net (0.371 ns against 0.32 ns) and, in the own
+clock check, 26 tree pins over 60 ps.
 
 ## Targets and results
 
@@ -25,24 +27,26 @@ the kit's typical-only RAM and register-file models, so those slacks are estimat
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Header rate | at least 900 per us | 900.09 per us | signoff-full-4, 6c54af5 |
-| Match latency | at most 7 cycles | 7 cycles | signoff-full-4, 6c54af5 |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +8.6 ps; +231.4 ps at FF; before the ECO -33.5 ps | signoff-full-4, 6c54af5; signoff-base-4, d5e7e2b |
-| Hold, both modes | slack >= 0 | +3.2 ps at FF, +4.7 ps at SS; before the ECO -25.0 ps at FF on 274 endpoints | signoff-full-4, 6c54af5; signoff-base-4, d5e7e2b |
-| Shift mode | setup, hold, recovery, removal >= 0 | setup +278.6 ps; hold, recovery and removal met | signoff-full-4, 6c54af5 |
-| RAM clock lead at FF | at least 50 ps | 75.3 ps (lane 0) to 115.9 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +43.8 ps | eco-2, 6c54af5 |
-| Clock-pin slew at typical | at most 60 ps | 60.4 ps, 1 of 6,786 register pins over; buffer and gate pins up to 148.5 ps (own check) | signoff-full-4, 6c54af5; own-checks-2, 37f07f2 |
-| Port skew | within 5% of the period | 62.5 ps at 1 of 1,834 port registers (limit 55.6 ps) | signoff-full-4, 6c54af5 |
-| Routing | no overflow, no violation | 0 router violations, 477,950 um of wire | signoff-full-4, 6c54af5 |
-| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | signoff-full-4, 6c54af5 |
-| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.62%, VSS 1.69% at 54.5 mW (28.0 mW macros); own check (RTL activity, estimate): virus 1.12% and 1.28%, sustained 1.04% and 1.22%, maps in runs/ir/ | signoff-full-4, 6c54af5; own-checks-2, 37f07f2 |
-| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 26,564), ``SLOTS`` = 10, 14 macros; 37,653 placed | synth-slots, 5730f68; signoff-full-4 |
-| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 54.8% routed | place-slots10, 2ba2bd2; signoff-full-4 |
-| Vt mix | SLVT at most 28% of instances | 5.50% of 37,653 | own-checks-2, 37f07f2 |
-| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | own-checks-2, 37f07f2 |
-| Reset | no control output unknown after reset | passes (Icarus, four-state) | own-checks-2, 37f07f2 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | signoff-full-4, 6c54af5 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff-full-4, 6c54af5 |
+| Header rate | at least 900 per us | 900.09 per us | release-1, 6860166 |
+| Match latency | at most 7 cycles | 7 cycles | release-1, 6860166 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +4.4 ps; +242.8 ps at FF; before the ECO -24.1 ps (flow) | release-1, 6860166 |
+| Hold, both modes | slack >= 0 | +1.5 ps at FF, +8.5 ps at SS; before the ECO -9.5 ps at FF (flow) | release-1, 6860166 |
+| Shift mode | setup, hold, recovery, removal >= 0 | setup +278 ps, removal +7.9 ps; hold and recovery met | release-1, 6860166 |
+| RAM clock lead at FF | at least 50 ps | 61.9 ps (own check), 51.7 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +27.9 ps | release-1, 6860166 |
+| Clock-pin slew at typical | at most 60 ps | 70.0 ps, 24 of 6,786 register pins over; 26 tree pins over in the own check, worst 80.2 ps | release-1, 6860166 |
+| Port skew | within 5% of the period | 32.2 ps at SS (limit 55.6 ps), 0 of 1,834 port registers over | release-1, 6860166 |
+| Pin slew and load | 0.32 ns, 23 fF | 44 pins over 0.32 ns at SS on one net, worst 0.371 ns; load met | release-1, 6860166 |
+| Routing | no overflow, no violation | 0 router violations, 478,902 um of wire | release-1, 6860166 |
+| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-1, 6860166 |
+| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.59%, VSS 1.62% at 54.7 mW (28.0 mW macros); own check (RTL activity, estimate): virus 1.13% and 1.24%, sustained 1.05% and 1.21%, maps in runs/ir/ | release-1, 6860166 |
+| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 25,224 without buffers and ties), ``SLOTS`` = 10, 14 macros; 36,844 placed | synth-slots, 5730f68; release-1 |
+| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 55% routed | place-slots10, 2ba2bd2; release-1 |
+| Vt mix | SLVT at most 28% of instances | 5.63% of 36,844 | release-1, 6860166 |
+| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | release-1, 6860166 |
+| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-1, 6860166 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-1, 6860166 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | release-1, 6860166 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff`, `handoff-check` passes | release-1, 6860166 |
 
 RTL freeze: the RTL is frozen at commit 878f453 with ``SLOTS`` = 10 and 26,578 synthesized
 cells; core 258.66 x 161.73 um (41,833 um2) and die 262.98 x 166.05 um (43,668 um2) at
@@ -55,6 +59,7 @@ are in the specification (Floorplan, RTL freeze). Coverage and mutants run in CI
 |---|---|
 | doc/specification.rst | Units, memories and row formats, pipeline and forwarding, sizes and margins, floorplan, clocking, power grid and bumps, scan, model checking |
 | doc/interface.rst | Ports, header, descriptor and verdict formats, tracking rules, where headers meet, ring protocol, register map, resets |
+| doc/integration.rst | Hand-off views, placing the block, power, clocks and timing, test, caveats |
 | doc/design_review.rst | Review findings with their failing case, fix and covering test or run |
 | runs/ | Table of runs and a record of each run that decided something |
 
@@ -87,9 +92,10 @@ Other targets:
 | `make model` | Both Murphi models and their fault variants (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, each saved under build/flow |
 | `make eco` | The flow to GDS, then the timing ECO on the routed database (build/flow/.../eco), whose GDS is the block's |
-| `make signoff` | `make eco`, the whole `signoff run` and the own checks below on the final database; fails if any fails |
+| `make signoff` | `make eco`, the whole `signoff run`, the own checks below on the final database and the hand-off views; fails if any fails |
 | `make signoff-record` | The whole `signoff run` with `--record`, which writes runs/signoff.csv |
 | `make own-checks` | Four-state reset, scan flush through every chain, clock slew, skew, insertion and macro lead at every corner and mode, IR drop per rail for the virus and sustained workloads, SLVT share, floorplan and scan targets |
+| `make handoff` | Hand-off views under build/handoff: GDS, abstract LEF, netlist, SPEF, a Liberty timing model per corner, SDC; `make handoff-check` checks them |
 | `make picture` | The layout picture of the final database, runs/layout_routed.png |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache)
@@ -98,28 +104,26 @@ A stage is redone when the content of its inputs changes (scripts/content_dates.
 
 ## Status
 
-Closed: the specification, interface and review table; the Murphi models; the full-size
-RTL, frozen at 878f453 with ``SLOTS`` = 10; the reference model and the self-checking
-testbench; coverage and mutants (in CI); the constraints for both modes; the flow to GDS
-with scan stitching, the clock tree with its macro and column branches, the power grid with
-bump sources, and the timing ECO on the routed database; a complete `signoff run --record`
-(signoff-full-4, runs/signoff.csv) that meets setup, hold, routing, DRC, LVS and IR; the own
-checks on the final database (own-checks-2), of which the four-state reset, scan flush,
-IR, Vt mix and floorplan and scan targets pass. Review findings 10 to 13 have their runs and pass
-(doc/design_review.rst).
+Closed: the specification, interface, integration notes and review table; the Murphi
+models; the full-size RTL, frozen at 878f453 with ``SLOTS`` = 10; the reference model and
+the self-checking testbench; coverage and mutants (in CI); the constraints for both modes;
+the flow to GDS with scan stitching, the clock tree with its macro and column branches and
+repeaters on its long wires, the power grid with bump sources, and the timing ECO on the
+routed database; `make signoff` from a clean checkout (release-1, 6860166, two hours and 17
+minutes), recorded with `--record` in runs/signoff.csv, which meets setup, hold, port skew,
+routing, DRC, LVS and IR; the own checks, of which the four-state reset, scan flush, IR, Vt
+mix and floorplan and scan targets pass; the hand-off views and their check. Review
+findings 10 to 13 have their runs and pass (doc/design_review.rst).
 
-Open, each with its figure in signoff/pending (signoff-full-4, flow files of 6c54af5):
+Open, each with its figure in signoff/pending (release-1, 6860166):
 
-- Clock-pin slew 60.4 ps against 60 ps at typical at one register,
-  ``gen_lane[3].u_lane.payload[44]``.
-- Port skew 62.5 ps against 55.6 ps at one port register behind a moved clock gate,
-  ``u_regs.g_counter[7].snapshot[5]``.
-- Slew over 0.32 ns at SS on two pins (0.418 ns and, at the ECO's own buffer, 0.413 ns).
-- Own clock check on the final database: 38 tree pins over 60 ps of slew at typical
-  (27 buffer inputs, 9 clock gate inputs, one buffer output, one register), worst 148.5 ps
-  at a clock gate; macro clock pins are within it. The repair that
-  met the limit doubled the skew and was not adopted (runs/second_and_third_passes.rst).
+- Clock-pin slew 70.0 ps against 60 ps at typical at 24 register pins, the lane payload
+  registers of lanes 9, 1 and 3. The worst leaf net carries 16 registers over 98 um.
+- Slew over 0.32 ns at SS at the 44 loads of one net (``net7133``, 111 loads on a BUFx10),
+  worst 0.371 ns. The ECO's last slew repair runs before the nets are routed again.
+- Own clock check: 26 tree pins over 60 ps at typical (the 24 register pins, the east
+  column's north trunk input at 80.2 ps and one lane clock gate input at 63.0 ps). Before the
+  repeated tree it was 57 pins, worst 142.2 ps (clean-1).
 
-Not done: `make signoff` from a clean checkout (the recorded run was made on the databases
-built stage by stage in the session, with the committed scripts); the hand-off views other than the GDS (LEF, Liberty, netlist, SPEF
-and SDC targets).
+The target check of 6860166 failed on release-1's chain 0, which reaches its port through
+two buffers. The check of 496ff5a follows any number of buffers and passes on that database.
