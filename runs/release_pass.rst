@@ -257,7 +257,7 @@ clock-to-output of the models is 829.5 ps (slow), 584.1 ps (typical) and 456.6 p
 The sign-off run gave FAIL because the pending list of 6860166 still held the second ECO's
 rows, of which the port skew row no longer matched a miss. With the list brought up to date
 (3a43859), the sign-off run was repeated with ``--record`` on the same database (8 cores,
-12 minutes) and gave SIGNOFF OPEN, 26 groups passing, with clocks and electrical open on
+13 minutes) and gave SIGNOFF OPEN, 26 groups passing, with clocks and electrical open on
 their rows and every figure as above (runs/signoff.csv).
 
 Of the 26 tree pins over 60 ps, 24 are register clock pins of the lane payload registers
