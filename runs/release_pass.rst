@@ -279,3 +279,12 @@ router's data loaded, the resizer's swaps also removed the routes of the eight n
 swapped cells, so the swaps were applied in a second session that checks that all 38,416
 routed nets keep their wires. It was not adopted, since sign-off already reads +4.4 ps on
 the database without it.
+
+A slew repair on the rerouted database was tried on release-1's ECO database as well, with
+a script that is not in the repository. On the ECO's fresh extraction, ``repair_design``
+found the loads of ``net7133`` over the limit and added one buffer. Only the changed net's
+wires were removed, but the detailed router still worked over the whole block for 29
+minutes, and it ended with 0 violations and 478,932 um of wire. The flow's timing then
+read no slew miss, setup +2.7 ps at SS (the worst path had run through that net, -13.5 ps
+before) and hold +2.8 ps at FF. This database was not run through sign-off, and the stage
+is the next change to the ECO.
