@@ -76,9 +76,14 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 	  RUN_LOG_NAME_STEM=5_9_eco run
 	@test -f $@ || { echo "eco: no $@ written"; exit 1; }
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+# Repair the slew that the new routes brought, on the ECO's own extraction
+$(ECO_RESULTS)/5_9_slew.done: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/flow/scripts/eco_slew.tcl
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_9_slew run
+	touch $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_9_slew.done
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	@cat $(ECO_REPORTS)/5_9_eco_timing.rpt $(ECO_REPORTS)/6_routed_timing.rpt
+	@cat $(ECO_REPORTS)/5_9_eco_timing.rpt $(ECO_REPORTS)/5_9_eco_slew.rpt $(ECO_REPORTS)/6_routed_timing.rpt
 
 flow-global-place: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
