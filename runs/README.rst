@@ -269,5 +269,15 @@ macro is an estimate.
      - +1.5 (func FF), +8.5 (func SS)
      - 0
      - 0 router violations; DRC 0 beyond stock; LVS pass
-     - verdict FAIL (27 pass): 24 clock pins over 60 ps, 44 pins over 0.32 ns on one net; IR VDD 1.59%, VSS 1.62% at 54.7 mW; 36,844 cells, 55%; own clock check 26 pins over; runs/signoff.csv
+     - verdict FAIL (27 pass): 24 clock pins over 60 ps, 44 pins over 0.32 ns on one net; IR VDD 1.59%, VSS 1.62% at 54.7 mW; 36,844 cells, 55%; own clock check 26 pins over; its record in runs/signoff.csv was replaced by release-2's
+     - release_pass.rst, ir/, clocks_summary.txt
+   * - release-2
+     - 1e1d92d, in release-1's folder
+     - ``make eco`` (slew repair stage, final report, GDS), then sign-off with ``--record``, own checks, hand-off views
+     - +4.2 (func SS), +244.4 (func FF)
+     - 0
+     - +2.8 (func FF), +8.6 (func SS)
+     - 0
+     - 0 router violations, 478,933 um; DRC 0 beyond stock; LVS pass
+     - SIGNOFF OPEN (27 pass): 24 clock pins over 60 ps; pin slew met; IR VDD 1.59%, VSS 1.62% at 54.7 mW; 36,845 cells; own clock check 26 pins over; runs/signoff.csv
      - release_pass.rst, ir/, clocks_summary.txt

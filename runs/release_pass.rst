@@ -280,11 +280,47 @@ swapped cells, so the swaps were applied in a second session that checks that al
 routed nets keep their wires. It was not adopted, since sign-off already reads +4.4 ps on
 the database without it.
 
-A slew repair on the rerouted database was tried on release-1's ECO database as well, with
-a script that is not in the repository. On the ECO's fresh extraction, ``repair_design``
-found the loads of ``net7133`` over the limit and added one buffer. Only the changed net's
-wires were removed, but the detailed router still worked over the whole block for 29
-minutes, and it ended with 0 violations and 478,932 um of wire. The flow's timing then
-read no slew miss, setup +2.7 ps at SS (the worst path had run through that net, -13.5 ps
-before) and hold +2.8 ps at FF. This database was not run through sign-off, and the stage
-is the next change to the ECO.
+Slew repair on the rerouted database (release-2)
+------------------------------------------------
+
+A slew repair on the rerouted database was first tried on release-1's ECO database with a
+script outside the repository, and then made a flow stage (1e1d92d). On the ECO's own
+extraction it repairs slew and load, removes the wires of the nets at each new or resized
+cell and routes them again. The stage was pulled into release-1's folder and ``make eco``
+ran there. The content of every earlier input was unchanged, so only the new stage and the
+final report and GDS ran. ``repair_design`` added one buffer on ``net7133``
+(``load_slew15481``). The detailed router still worked over the whole block for 29
+minutes, and it ended with 0 violations. The flow's timing went from -13.5 ps to +2.7 ps
+of setup at SS (the worst path had run through that net) and from +2.7 ps to +2.8 ps of
+hold at FF.
+
+The slew row was taken off the pending list (3a3eacd), and the sign-off run with
+``--record`` on this database (release-2, runs/signoff.csv) gave SIGNOFF OPEN, 27 groups passing, with clocks open on its row. The own
+checks and the hand-off views were run on it too (``handoff-check`` passes; worst
+clock-to-output 829.6 ps slow, 584.2 ps typical, 456.6 ps fast). The layout picture, the
+drop maps and the clock summary in runs/ are those of release-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - release-1
+     - release-2
+   * - Setup, func SS
+     - +4.4 ps
+     - +4.2 ps (``u_context.same_row_1_p3`` to ``u_sequencer.p4_chosen[8]``)
+   * - Hold, func FF
+     - +1.5 ps
+     - +2.8 ps (``u_pass_through.data_stage2[494]`` to ``data_stage3[494]``)
+   * - Pin slew, SS
+     - 44 pins over 0.32 ns, worst 0.371 ns
+     - 0 pins over, worst 0.287 ns
+   * - Clock-pin slew, typical
+     - 70.0 ps, 24 register pins over
+     - 70.0 ps, 24 register pins over
+   * - IR drop (virus)
+     - VDD 1.586%, VSS 1.624%
+     - VDD 1.586%, VSS 1.624% at 54.7 mW
+   * - Own checks
+     - clocks fail (26 pins), others pass
+     - clocks fail (26 pins over, worst 80.2 ps, skew 120.2 ps at SS and 77.7 ps at FF, least RAM clock lead at FF 61.8 ps); reset, scan flush, IR (virus 1.126% and 1.241%, sustained 1.053% and 1.210%), Vt (5.63% SLVT of 36,845 instances) and targets pass

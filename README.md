@@ -10,15 +10,14 @@ over a 16-bit register ring. It is one flat block in ASAP7 with 14 SRAM macros.
 
 ![Routed layout: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
 
-The design is **not signed off**. The release run, release-1, is `make signoff` from a clean
-checkout of 6860166 (runs/release_pass.rst). It reached GDS and ran every check in both
-modes. Its sign-off run gave FAIL, with 27 groups passing, because the pending list then
-held a stale row. With the list brought up to date, the recorded run on the same database
-gave SIGNOFF OPEN: every miss is a pending row. It meets setup (+4.4 ps at SS) and
-hold (+1.5 ps at FF) in both modes, port skew, routing, DRC, LVS and IR drop. Three items
-are open, each a row in signoff/pending: the clock-pin slew at 24 lane registers (70.0 ps
-against 60 ps), the pin slew on one 111-load net (0.371 ns against 0.32 ns) and, in the own
-clock check, 26 tree pins over 60 ps.
+The design is **not signed off**. `make signoff` ran from a clean checkout of 6860166
+(release-1), reached GDS and ran every check in both modes. The slew repair stage of
+1e1d92d was then pulled into the same folder, and `make eco` redid only that stage and the
+final report and GDS (release-2, runs/release_pass.rst). The recorded sign-off run on
+release-2 gave SIGNOFF OPEN, with 27 groups passing and clocks open on its row. It meets setup (+4.2 ps at SS) and hold (+2.8 ps at FF)
+in both modes, pin slew and load, port skew, routing, DRC, LVS and IR drop. Two items are
+open, each a row in signoff/pending: the clock-pin slew at 24 lane registers (70.0 ps
+against 60 ps) and, in the own clock check, 26 tree pins over 60 ps.
 
 ## Targets and results
 
@@ -27,26 +26,26 @@ the kit's typical-only RAM and register-file models, so those slacks are estimat
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Header rate | at least 900 per us | 900.09 per us | release-1, 6860166 |
-| Match latency | at most 7 cycles | 7 cycles | release-1, 6860166 |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +4.4 ps; +242.8 ps at FF; before the ECO -24.1 ps (flow) | release-1, 6860166 |
-| Hold, both modes | slack >= 0 | +1.5 ps at FF, +8.5 ps at SS; before the ECO -9.5 ps at FF (flow) | release-1, 6860166 |
-| Shift mode | setup, hold, recovery, removal >= 0 | setup +278 ps, removal +7.9 ps; hold and recovery met | release-1, 6860166 |
-| RAM clock lead at FF | at least 50 ps | 61.9 ps (own check), 51.7 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +27.9 ps | release-1, 6860166 |
-| Clock-pin slew at typical | at most 60 ps | 70.0 ps, 24 of 6,786 register pins over; 26 tree pins over in the own check, worst 80.2 ps | release-1, 6860166 |
-| Port skew | within 5% of the period | 32.2 ps at SS (limit 55.6 ps), 0 of 1,834 port registers over | release-1, 6860166 |
-| Pin slew and load | 0.32 ns, 23 fF | 44 pins over 0.32 ns at SS on one net, worst 0.371 ns; load met | release-1, 6860166 |
-| Routing | no overflow, no violation | 0 router violations, 478,902 um of wire | release-1, 6860166 |
-| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-1, 6860166 |
-| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.59%, VSS 1.62% at 54.7 mW (28.0 mW macros); own check (RTL activity, estimate): virus 1.13% and 1.24%, sustained 1.05% and 1.21%, maps in runs/ir/ | release-1, 6860166 |
-| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 25,224 without buffers and ties), ``SLOTS`` = 10, 14 macros; 36,844 placed | synth-slots, 5730f68; release-1 |
-| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 55% routed | place-slots10, 2ba2bd2; release-1 |
-| Vt mix | SLVT at most 28% of instances | 5.63% of 36,844 | release-1, 6860166 |
-| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | release-1, 6860166 |
-| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-1, 6860166 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-1, 6860166 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | release-1, 6860166 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff`, `handoff-check` passes | release-1, 6860166 |
+| Header rate | at least 900 per us | 900.09 per us | release-2, 1e1d92d |
+| Match latency | at most 7 cycles | 7 cycles | release-2, 1e1d92d |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +4.2 ps; +244.4 ps at FF; before the ECO -24.1 ps (flow) | release-2, 1e1d92d |
+| Hold, both modes | slack >= 0 | +2.8 ps at FF, +8.6 ps at SS; before the ECO -9.5 ps at FF (flow) | release-2, 1e1d92d |
+| Shift mode | setup, hold, recovery, removal >= 0 | setup +278 ps, removal +7.9 ps; hold and recovery met | release-2, 1e1d92d |
+| RAM clock lead at FF | at least 50 ps | 61.8 ps (own check), 51.6 ps (flow, routed); no hold buffer on a RAM input, worst macro-input hold +27.5 ps | release-2, 1e1d92d |
+| Clock-pin slew at typical | at most 60 ps | 70.0 ps, 24 of 6,786 register pins over; 26 tree pins over in the own check, worst 80.2 ps | release-2, 1e1d92d |
+| Port skew | within 5% of the period | 32.6 ps at SS (limit 55.6 ps), 0 of 1,834 port registers over | release-2, 1e1d92d |
+| Pin slew and load | 0.32 ns, 23 fF | worst 0.287 ns at SS, load met; 44 pins over on one net before the slew repair stage (release-1) | release-2, 1e1d92d |
+| Routing | no overflow, no violation | 0 router violations, 478,933 um of wire | release-2, 1e1d92d |
+| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-2, 1e1d92d |
+| Static IR drop | at most 2.4% per rail at virus power | sign-off: VDD 1.59%, VSS 1.62% at 54.7 mW (28.0 mW macros); own check (RTL activity, estimate): virus 1.13% and 1.24%, sustained 1.05% and 1.21%, maps in runs/ir/ | release-2, 1e1d92d |
+| Size | planned 48,000 cells, corrected to 27,000 | 26,578 cells after synthesis (sign-off counts 25,224 without buffers and ties), ``SLOTS`` = 10, 14 macros; 36,845 placed | synth-slots, 5730f68; release-2 |
+| Outline | about 1.5:1 at 52% | core 258.66 x 161.73 um (1.599:1), 52.5% at floorplan, 55% routed | place-slots10, 2ba2bd2; release-2 |
+| Vt mix | SLVT at most 28% of instances | 5.63% of 36,845 | release-2, 1e1d92d |
+| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the routed database | release-2, 1e1d92d |
+| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-2, 1e1d92d |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-2, 1e1d92d |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | release-2, 1e1d92d |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff`, `handoff-check` passes | release-1, 6860166; release-2, 1e1d92d |
 
 RTL freeze: the RTL is frozen at commit 878f453 with ``SLOTS`` = 10 and 26,578 synthesized
 cells; core 258.66 x 161.73 um (41,833 um2) and die 262.98 x 166.05 um (43,668 um2) at
@@ -108,22 +107,22 @@ Closed: the specification, interface, integration notes and review table; the Mu
 models; the full-size RTL, frozen at 878f453 with ``SLOTS`` = 10; the reference model and
 the self-checking testbench; coverage and mutants (in CI); the constraints for both modes;
 the flow to GDS with scan stitching, the clock tree with its macro and column branches and
-repeaters on its long wires, the power grid with bump sources, and the timing ECO on the
-routed database; `make signoff` from a clean checkout (release-1, 6860166, two hours and 17
-minutes), recorded with `--record` in runs/signoff.csv, which meets setup, hold, port skew,
-routing, DRC, LVS and IR; the own checks, of which the four-state reset, scan flush, IR, Vt
-mix and floorplan and scan targets pass; the hand-off views and their check. Review
-findings 10 to 13 have their runs and pass (doc/design_review.rst).
+repeaters on its long wires, the power grid with bump sources, the timing ECO on the routed
+database and its slew repair after routing; `make signoff` from a clean checkout
+(release-1, 6860166, two hours and 17 minutes); the recorded sign-off run on release-2
+(runs/signoff.csv), which meets setup, hold, pin slew and load, port skew, routing, DRC,
+LVS and IR; the own checks, of which the four-state reset, scan flush, IR, Vt mix and
+floorplan and scan targets pass; the hand-off views and their check. Review findings 10
+to 13 have their runs and pass (doc/design_review.rst).
 
-Open, each with its figure in signoff/pending (release-1, 6860166):
+Open, each with its figure in signoff/pending (release-2, 1e1d92d):
 
 - Clock-pin slew 70.0 ps against 60 ps at typical at 24 register pins, the lane payload
   registers of lanes 9, 1 and 3. The worst leaf net carries 16 registers over 98 um.
-- Slew over 0.32 ns at SS at the 44 loads of one net (``net7133``, 111 loads on a BUFx10),
-  worst 0.371 ns. The ECO's last slew repair runs before the nets are routed again.
 - Own clock check: 26 tree pins over 60 ps at typical (the 24 register pins, the east
   column's north trunk input at 80.2 ps and one lane clock gate input at 63.0 ps). Before the
   repeated tree it was 57 pins, worst 142.2 ps (clean-1).
 
 The target check of 6860166 failed on release-1's chain 0, which reaches its port through
-two buffers. The check of 496ff5a follows any number of buffers and passes on that database.
+two buffers. The check of 496ff5a follows any number of buffers and passes on release-1
+and release-2. The hand-off views were written again from release-2, and `handoff-check` passes.
