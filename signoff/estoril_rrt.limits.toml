@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 48,000 cells; this is a ceiling of twice that.
-cells = 96000
+# Planned size about 48,000 cells, corrected to 27,000 at SLOTS = 10 after
+# the first synthesis; this is a ceiling of twice that.
+cells = 54000
 
 [limits]
 # 3% per rail at 1.25 times the virus power. Static drop is linear in the
@@ -127,3 +128,9 @@ min = 900.0
 [[goal]]
 figure = "bench_match_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: die 262.98 x 166.05 um, from 52% starting
+# utilization at an aspect ratio within 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 43668
