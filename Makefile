@@ -26,6 +26,8 @@ help:
 	@echo "make signoff           flow to GDS, the whole sign-off run and the project's own checks"
 	@echo "make signoff-record    the whole sign-off run, writing runs/signoff.csv"
 	@echo "make handoff           views for chip integration under $(BUILD)/handoff (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)"
+	@echo "make pass-through-doc  pass-through pin table of doc/pass_through.rst, from the final database"
+	@echo "make handoff-check-swap  handoff-check must refuse two swapped pt_out pins"
 
 # Testbench
 include tb/bench.mk

@@ -57,7 +57,10 @@ when a view is missing or empty, when the abstract's pins differ from the netlis
 lack a power and a ground pin, when a model's pins differ from the netlist's ports or its
 library is misnamed, and when the fast model's worst clock-to-output is not below the slow
 model's. ``make handoff-check-fail`` takes ``clk_ring`` out of a copy of the abstract and
-passes only if the check refuses that copy on the missing pin.
+passes only if the check refuses that copy on the missing pin. The check also fails when a
+``pt_in`` or ``pt_out`` pin of the abstract or of the final database differs from the pin
+table of the *Estoril-RRT pass-through* document, and ``make handoff-check-swap`` passes
+only if the check refuses two swapped ``pt_out`` pins.
 
 
 Placing the block
@@ -84,7 +87,8 @@ Ports                     Side, layer       Clock         Budget  Load
 ========================  ================  ============  ======  ====================
 
 Bit *i* of ``pt_in`` and bit *i* of ``pt_out`` lie at the same height, with bit 0
-southmost, and the bus can run straight across the block.
+southmost, and the bus can run straight across the block. The position of every
+pass-through pin is given in the *Estoril-RRT pass-through* document (Pins).
 
 The abstract is written with ``-bloat_occupied_layers``, which obstructs each layer the
 block uses over the whole outline rather than only where it has shapes. A top-level route

@@ -2,9 +2,17 @@
 # Hand-off view check
 
 import argparse
+import json
 import re
+import subprocess
 import sys
+import tempfile
+from decimal import Decimal
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+import pass_through_pins
 
 CELL = "estoril_rrt"
 CORNERS = ("slow", "fast", "typical")
@@ -167,10 +175,30 @@ def compare(kind, expected, found, failures):
         failures.append(f"{len(extra)} {kind} pin(s) not netlist ports: {' '.join(extra[:10])}")
 
 
+# Read the database's pass-through pins through OpenROAD
+def database_pins(odb, openroad):
+    if not odb.is_file():
+        raise ValueError(f"no database {odb}")
+    with tempfile.TemporaryDirectory() as folder:
+        dump = Path(folder) / "pins.json"
+        command = [openroad, "-python", "-no_init", "-threads", "1", "-exit",
+                   str(ROOT / "scripts" / "pass_through_pins.py"), "--odb", str(odb), "--dump", str(dump)]
+        run = subprocess.run(command, capture_output=True, text=True, timeout=600)
+        if run.returncode != 0 or not dump.is_file():
+            tail = " | ".join((run.stdout + run.stderr).strip().splitlines()[-3:])
+            raise ValueError(f"reading the pins of {odb} failed (exit {run.returncode}): {tail}")
+        pins = json.loads(dump.read_text())
+    return {name: {key: value if key == "layer" else Decimal(value) for key, value in pin.items()}
+            for name, pin in pins.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views")
     parser.add_argument("--dir", type=Path, required=True, help="folder of the views")
     parser.add_argument("--lef", type=Path, help="abstract to check instead of the folder's")
+    parser.add_argument("--doc", type=Path, required=True, help="document holding the pass-through pin table")
+    parser.add_argument("--odb", type=Path, help="database whose pass-through pins are compared with the document")
+    parser.add_argument("--openroad", default="openroad", help="OpenROAD executable for reading the database")
     options = parser.parse_args()
 
     folder = options.dir
@@ -214,6 +242,22 @@ def main():
     if worst["fast"][0] >= worst["slow"][0]:
         failures.append(f"fast clock-to-output {worst['fast'][0]:.1f} ps is not below slow {worst['slow'][0]:.1f} ps")
 
+    # Compare the pass-through pins with the document's table
+    readers = {"abstract": lambda: pass_through_pins.lef_pins(lef)}
+    if options.odb:
+        readers["database"] = lambda: database_pins(options.odb, options.openroad)
+    else:
+        say("the database's pass-through pins are not compared (no --odb)")
+    for source, read in readers.items():
+        try:
+            pass_pins = read()
+            found = pass_through_pins.check_document(options.doc, pass_pins, source)
+        except (OSError, ValueError, ArithmeticError, subprocess.SubprocessError) as error:
+            found = [f"the {source}'s pass-through pins cannot be compared: {error}"]
+        if not found:
+            say(f"pass-through: the {source}'s {len(pass_pins)} pins match {options.doc}")
+        failures += found
+
     for failure in failures:
         say(f"FAIL {failure}")
     say("FAIL" if failures else "PASS")
@@ -223,6 +267,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, IndexError) as error:
+    except (OSError, ValueError, IndexError, ArithmeticError, subprocess.SubprocessError) as error:
         say(f"FAIL cannot check: {error}")
         sys.exit(1)

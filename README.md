@@ -59,6 +59,7 @@ are in the specification (Floorplan, RTL freeze). Coverage and mutants run in CI
 | doc/specification.rst | Units, memories and row formats, pipeline and forwarding, sizes and margins, floorplan, clocking, power grid and bumps, scan, model checking |
 | doc/interface.rst | Ports, header, descriptor and verdict formats, tracking rules, where headers meet, ring protocol, register map, resets |
 | doc/integration.rst | Hand-off views, placing the block, power, clocks and timing, test, caveats |
+| doc/pass_through.rst | Pass-through bus for the packet buffer: bits, latency, budgets and load, register columns, pin table from the final database |
 | doc/design_review.rst | Review findings with their failing case, fix and covering test or run |
 | runs/ | Table of runs and a record of each run that decided something |
 
