@@ -646,8 +646,17 @@ clustered within 50 um, as the registers are (the builder's default for gates al
 168 um). The root buffer is a BUFx24, since its five branches reach both core edges and
 the macro split. After the gate balance, each group of buffer or gate loads that lies 60
 um or more from its driver gets a BUFx12 repeater halfway between the two. A repeater on a
-wire that long costs about the delay that it saves, so the tree stays balanced. The
-leaf nets to registers and the macro and column branches are left as built.
+wire that long costs about the delay that it saves, so the tree stays balanced.
+
+Below a clock gate the builder makes few levels, and some of its leaf nets carried 8 to 16
+registers over 80 to 98 um on one BUFx8. Every leaf net whose registers and driver spread
+over more than 40 um (width plus height) is split into groups no wider than 20 um, and each
+group more than 10 um from the driver gets a BUFx8 at its centre. Every tree buffer with a
+load pin over 50 ps at SS on placement parasitics is then raised one size, for up to three
+rounds. Routing added about a quarter to the estimated slew of leaf nets, so these limits
+sit that far below the 60 ps at typical. Each column feed runs down from the root to the
+row south of the RAM band and then along it, with a BUFx24 about every 50 um of that path,
+and the north half trunk of each column takes a BUFx24 repeater halfway from the feed.
 
 The clock slew at typical must be at most 60 ps at every pin of the tree: register and
 macro clock pins, which sign-off reads, and buffer and clock gate pins, which the own clock

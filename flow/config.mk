@@ -124,6 +124,7 @@ $(ESTORIL_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scripts/pass_through.tcl $(FLOW
 $(ESTORIL_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scripts/place_repair.tcl
 $(ESTORIL_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_hooks.tcl \
   $(FLOW_DIR)/scripts/macro_clock.tcl $(FLOW_DIR)/scripts/column_clock.tcl $(FLOW_DIR)/scripts/gate_balance.tcl \
+  $(FLOW_DIR)/scripts/clock_repeaters.tcl \
   $(FLOW_DIR)/scripts/scan_reorder.tcl $(FLOW_DIR)/scripts/scan_ports.tcl \
   $(FLOW_DIR)/scripts/timing_summary.tcl \
   $(ESTORIL_SDC)

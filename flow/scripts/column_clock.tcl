@@ -57,12 +57,26 @@ dict for {side pins} $::column_clock_pins {
     set column_x [expr { double([$core xMax]) / $dbu - 4.5 }]
   }
 
-  # Feed from the root, with a repeater about every 40 um
+  # Feed from the root, with a repeater about every 50 um
+  # The feed runs down from the root to the feed row and then along it, and
+  # the repeaters are spaced along that whole path. Spaced along the row
+  # alone, the first one was 80 um from the root (55 ps of slew before
+  # routing).
   set input $tap
-  set steps [expr { int(ceil(abs($column_x - $tap_x) / 40.0)) }]
+  set drop [expr { abs($tap_y - $feed_y) }]
+  set length [expr { $drop + abs($column_x - $tap_x) }]
+  set direction [expr { $column_x < $tap_x ? -1.0 : 1.0 }]
+  set steps [expr { int(ceil($length / 50.0)) }]
   for {set index 1} {$index < $steps} {incr index} {
-    set x [expr { $tap_x + ($column_x - $tap_x) * $index / $steps }]
-    set input [column_buffer "column_clock_${side}_feed_$index" $repeater $x $feed_y $input]
+    set distance [expr { $length * $index / $steps }]
+    if { $distance < $drop } {
+      set x $tap_x
+      set y [expr { $tap_y + ($feed_y - $tap_y) * $distance / $drop }]
+    } else {
+      set x [expr { $tap_x + $direction * ($distance - $drop) }]
+      set y $feed_y
+    }
+    set input [column_buffer "column_clock_${side}_feed_$index" $repeater $x $y $input]
   }
   set feed [column_buffer "column_clock_${side}_feed_$index" $repeater $column_x $feed_y $input]
   dict set ::column_feeds $side [list $feed $column_x]
@@ -79,9 +93,15 @@ dict for {side pins} $::column_clock_pins {
   # Without it the south half came 20 ps before the north half and 60 ps
   # before the mean at SS, outside the port register window.
   set south_feed [column_buffer "column_clock_${side}_delay" $delay_buffer $column_x [expr { $feed_y - 1.0 }] $feed]
+  # Repeat the north trunk's input halfway
+  # Its wire from the feed crosses the RAM band's height, and unrepeated it
+  # reached 80 ps of slew at typical after routing.
+  set north_y [expr { ($middle_y + $high_y) / 2 }]
+  set north_feed [column_buffer "column_clock_${side}_north_feed" $repeater $column_x \
+    [expr { ($feed_y + $north_y) / 2 }] $feed]
   set trunks [list \
     [column_buffer "column_clock_${side}_south" $trunk_buffer $column_x [expr { ($low_y + $middle_y) / 2 }] $south_feed] \
-    [column_buffer "column_clock_${side}_north" $trunk_buffer $column_x [expr { ($middle_y + $high_y) / 2 }] $feed]]
+    [column_buffer "column_clock_${side}_north" $trunk_buffer $column_x $north_y $north_feed]]
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
     set members [lrange $flops [expr { $leaf * $count / $leaves }] [expr { ($leaf + 1) * $count / $leaves - 1 }]]
     set y [expr { ([lindex $members 0 1] + [lindex $members end 1]) / 2 }]
@@ -120,10 +140,11 @@ proc column_means { } {
   return $means
 }
 
-# Delay a column that comes more than 45 ps before the mean at SS
+# Delay a column that comes more than 30 ps before the mean at SS
 # The port register window is 5% of the period either side of the mean. An
-# early column eases pt_in hold, so the delay stops at 45 ps early. Each
-# BUFx4 at the feed adds about 25 ps at SS and 12 at FF.
+# early column eases pt_in hold, so the delay stops at 30 ps early, which
+# leaves room for the 15 ps that routing moved a column against this
+# estimate. Each BUFx4 at the feed adds about 25 ps at SS and 12 at FF.
 proc tune_columns { } {
   set block [ord::get_db_block]
   set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -132,7 +153,7 @@ proc tune_columns { } {
     set added 0
     dict for {side feed} $::column_feeds {
       set early [expr { [dict get $means other slow] - [dict get $means $side slow] }]
-      if { $early <= 45.0 } {
+      if { $early <= 30.0 } {
         continue
       }
       lassign $feed net x

@@ -20,6 +20,8 @@ $root swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 # Repeat the long tree wires
 source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
 repeat_clock_nets 60 BUFx12_ASAP7_75t_L
+split_register_leaves 40 20 BUFx8_ASAP7_75t_L
+size_clock_drivers 50
 tune_columns
 global_connect
 
@@ -62,6 +64,10 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
 # Repair setup and hold at both corners
+# Setup is repaired to 20 ps here and at global route, because detailed
+# routing took 24 ps from the slow corner's setup slack on the last clean
+# run (+0.5 ps at global route, -24.1 ps routed).
+set ::env(SETUP_SLACK_MARGIN) 20
 set buffers_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper
 detailed_placement

@@ -10,6 +10,10 @@
 # stop it. Hold is therefore repaired after the tree (on placement
 # parasitics) and by the ECO stage on the extracted routed database, whose
 # repair converged in one pass on the second pass's database.
+
+# Keep the setup margin of the tree stage
+set ::env(SETUP_SLACK_MARGIN) 20
+
 if { [info commands repair_timing_helper_both] eq "" } {
   rename repair_timing_helper repair_timing_helper_both
   proc repair_timing_helper { args } {
