@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Static IR drop per rail for the virus and sustained workloads
+# Early estimate of static IR drop per rail for the virus and sustained workloads
 
 set -u -o pipefail
 
@@ -213,7 +213,8 @@ fi
 
 commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
 {
-  echo "Static IR drop, commit $commit$(git diff --quiet HEAD -- rtl tb flow constraints signoff 2> /dev/null || echo ' with uncommitted changes')"
+  echo "Static IR drop, early estimate from RTL activity, commit $commit$(git diff --quiet HEAD -- rtl tb flow constraints signoff 2> /dev/null || echo ' with uncommitted changes')"
+  echo "The figures that count are sign-off's power and ir groups (make ir-runs ir-maps)."
   echo "database $database"
   echo "supply ${SUPPLY_V} V, limit ${limit}% a rail under the virus"
   echo
