@@ -24,12 +24,13 @@ set bump_x0 [expr { $core_left + $core_width / 2 - ($columns - 1) * $bump_pitch 
 set bump_y0 [expr { $core_bottom + $core_height / 2 - ($rows - 1) * $bump_pitch / 2.0 }]
 
 # Top strap pitch
-# M8 and M9 straps come in VDD and VSS pairs every 10 um, in phase with the
-# bumps, so that two straps of each net run under every 20 um pad. They are
-# 2 um wide, the layers' maximum, because at 1.6 um the VSS drop under the
-# register files, 50 um from the nearest VSS bump, was 3.1% at the virus
-# power.
-set top_pitch 10.0
+# M8 and M9 straps come in VDD and VSS pairs every 6 um, in phase with the
+# bumps, so that three or four straps of each net run under every 20 um pad.
+# They are 2 um wide, the layers' maximum, because at 1.6 um the VSS drop
+# under the register files, 50 um from the nearest VSS bump, was 3.1% at the
+# virus power. The 1 um between them is the layers' wide-metal spacing. At a
+# 10 um pitch the worst drop was 1.59% on VDD and 1.62% on VSS (release-2).
+set top_pitch 6.0
 set top_width 2.0
 set top_spacing [expr { $top_pitch / 2 - $top_width }]
 set m9_offset [expr { fmod($bump_x0 - 2.5 - $top_width / 2 - $core_left, $top_pitch) }]
@@ -42,6 +43,43 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+
+# Add M5 pairs over the hot spots
+# Under the power virus every pass-through flop toggles each cycle, and each
+# 3 um column of 576 of them with its buffers draws 3 to 5 mW. Each register
+# file puts 2 mW into its M4 pins. The drop there came mostly from the rails
+# and the via stacks up to the nearest M5 pair, so one pair halfway between
+# the core's pairs goes over each edge column and two go over the middle
+# column and between the register files.
+proc hot_spot_offset { x count } {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index [expr { ($x - double([$core xMin]) / $dbu - 3.0) / 5.4 }]
+  set index [expr { $count == 1 ? round($index) : int(floor($index)) }]
+  return [expr { 3.0 + 5.4 * $index }]
+}
+set hot_spots [list [list [expr { $core_left + 1.5 }] 1] [list [expr { $core_left + $core_width - 1.5 }] 1]]
+foreach {master pattern} {fakeram_256x128 u_dup_cache fakeregfile_128x64 u_context} {
+  set edges {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq $master && [string match "$pattern*" [$inst getName]] } {
+      lappend edges [list [expr { double([[$inst getBBox] xMin]) / $dbu }] [expr { double([[$inst getBBox] xMax]) / $dbu }]]
+    }
+  }
+  if { [llength $edges] != 2 } {
+    error "pdn: expected two $master macros in $pattern, found [llength $edges]"
+  }
+  set edges [lsort -real -index 0 $edges]
+  lappend hot_spots [list [expr { ([lindex $edges 0 1] + [lindex $edges 1 0]) / 2 }] 2]
+}
+foreach spot $hot_spots {
+  lassign $spot x count
+  set offset [hot_spot_offset $x $count]
+  puts [format "Grid: %d M5 pair(s) at offset %.1f um for the hot spot at x = %.2f um" $count $offset $x]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset \
+    -number_of_straps $count
+}
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 at half the M5 and M6 pitch
 # Signals hardly use M7, and the straps spread the current to the M8 straps.
