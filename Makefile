@@ -17,6 +17,7 @@ all: place
 help:
 	@echo "make ci                what CI runs (function sign-off, reset check, flow to global placement, early sign-off)"
 	@echo "make bench             testbench runs on the RTL (Verilator)"
+	@echo "make bench-activity    testbench runs with the lane RAM access and ring hold probes bound inside the RTL"
 	@echo "make reset-x           four-state reset simulation (Icarus)"
 	@echo "make model             Murphi models of the tracking protocol (outside CI)"
 	@echo "make synth|floorplan|place   flow stages, each saved under $(BUILD)/flow"
@@ -84,7 +85,7 @@ check-sources:
 	@diff <(grep -v '^#' signoff/power_sources.toml) <(grep -v '^#' $(FLOW_RESULTS_DIR)/power_sources.toml) \
 	  && echo "check-sources: the committed bump sources match the floorplan"
 
-ci: signoff-function reset-x flow-ci check-sources signoff-early
+ci: signoff-function bench-activity reset-x flow-ci check-sources signoff-early
 
 # The whole sign-off: the flow to GDS, the sign-off run and the project's own
 # checks on the final database, then the hand-off views. Every part runs, and any

@@ -48,6 +48,7 @@
   "bench": {
     "top": "estoril_rrt_tb",
     "files": [
+      "tb/rrt_activity_pkg.sv",
       "tb/rrt_ref_model.sv",
       "tb/rrt_traffic.sv",
       "tb/estoril_rrt_tb.sv"

@@ -212,6 +212,15 @@ module estoril_rrt_tb;
   longint       ring_release_edge = -1;
   int           ring_abandoned = 0;
 
+  // Lane RAM accesses that the taken records allow, since the last check. The counts come from
+  // probes that only the bench-activity build binds, and +activity says that they are there.
+  bit           activity_probes = 1'b0;
+  longint       lane_reads_allowed = 0;
+  longint       lane_writes_allowed = 0;
+  longint       lane_reads_checked = 0;
+  longint       lane_writes_checked = 0;
+  int           lane_checks = 0;
+
   // Outcomes of the reset sweeps
   int           write_before_reset = 0;
   int           write_after_reset = 0;
@@ -400,6 +409,47 @@ module estoril_rrt_tb;
     end
   endfunction
 
+  // Lane accesses allowed to each header (Estoril-RRT specification, Pipeline). The enables are set
+  // before classification: a response or a valid atomic opens every lane, a valid read its tail
+  // lane only, an INVALID request none, and only a NEW request writes, its tail lane.
+  function automatic void allow_lane_access(record_t r, bit is_descriptor);
+    int opened;
+    bit wrote;
+    if (is_descriptor) begin
+      lane_reads_allowed += SLOTS;
+      return;
+    end
+    if (int'(r.data[34:32]) == V_INVALID) return;
+    opened = (r.header[33:32] == OP_READ) ? 1 : SLOTS;
+    wrote = int'(r.data[34:32]) == V_NEW;
+    lane_writes_allowed += longint'(wrote);
+    lane_reads_allowed += longint'(opened - int'(wrote));
+  endfunction
+
+  function automatic void clear_lane_activity();
+    rrt_activity_pkg::lane_reads = 0;
+    rrt_activity_pkg::lane_writes = 0;
+    lane_reads_allowed = 0;
+    lane_writes_allowed = 0;
+  endfunction
+
+  // Compare the lane RAM accesses with those allowed, once every record has been taken
+  function automatic void check_lane_activity();
+    if (!activity_probes || rst_core_n !== 1'b1) return;
+    if (rrt_activity_pkg::lane_reads != lane_reads_allowed || rrt_activity_pkg::lane_writes != lane_writes_allowed)
+      fail($sformatf("lane RAMs read %0d and written %0d times since the last check, the taken records allow %0d reads and %0d writes",
+                     rrt_activity_pkg::lane_reads, rrt_activity_pkg::lane_writes, lane_reads_allowed, lane_writes_allowed));
+    lane_reads_checked += lane_reads_allowed;
+    lane_writes_checked += lane_writes_allowed;
+    lane_checks++;
+    clear_lane_activity();
+  endfunction
+
+  // Drop the accesses of headers that a core reset discards
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1) clear_lane_activity();
+  end
+
   function automatic void took_descriptor(record_t r);
     longint latency;
     latency = r.take_edge - r.xfer_edge;
@@ -418,6 +468,7 @@ module estoril_rrt_tb;
     end
     last_dsc_take = r.take_edge;
     response_grant[int'(r.header[7:0])] = r.grant_edge;
+    allow_lane_access(r, 1'b1);
     check_expectation(r, 1'b1);
     if (traffic != null) traffic.observe_descriptor(r);
   endfunction
@@ -435,6 +486,7 @@ module estoril_rrt_tb;
                        r.take_edge - r.xfer_edge, verdict_text(r.data)));
     end
     last_rpl_take = r.take_edge;
+    allow_lane_access(r, 1'b0);
     check_expectation(r, 1'b0);
     if (traffic != null) traffic.observe_verdict(r);
   endfunction
@@ -679,6 +731,7 @@ module estoril_rrt_tb;
       fail("headers or records still waiting after 20000 cycles");
       $finish;
     end
+    check_lane_activity();
     repeat (extra) @(negedge clk_core);
   endtask
 
@@ -2593,6 +2646,7 @@ module estoril_rrt_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+    activity_probes = $test$plusargs("activity");
     void'($urandom(seed));
     for (int i = 0; i < 8; i++) seen_verdict[i] = 0;
     for (int i = 0; i < 4; i++) seen_result[i] = 0;
@@ -2654,6 +2708,10 @@ module estoril_rrt_tb;
     rst_ring_n = 1'b1;
     wait_ready();
     $display("bench: reset released, initialization finished at cycle %0d", cycle);
+    if (activity_probes && (rrt_activity_pkg::lane_rams != SLOTS || rrt_activity_pkg::other_rams != 2 ||
+                            rrt_activity_pkg::ring_nodes != 1))
+      fail($sformatf("bench: probes found %0d lane RAMs, %0d other RAMs and %0d ring nodes, expected %0d, 2 and 1",
+                     rrt_activity_pkg::lane_rams, rrt_activity_pkg::other_rams, rrt_activity_pkg::ring_nodes, SLOTS));
 
     case (test_name)
       "sustained": test_sustained();
@@ -2672,6 +2730,16 @@ module estoril_rrt_tb;
     if (ring_rx.size() != 0) fail($sformatf("%0d ring frames nobody asked for", ring_rx.size()));
     if (m_dsc_tvalid || m_rpl_tvalid) fail("a record is offered after every header has been answered");
     require(pt_checked > 1000, "pass-through comparisons");
+    if (activity_probes) begin
+      require(lane_reads_checked > 0, "lane RAM reads compared with the records");
+      $display("bench: lane RAMs read %0d and written %0d times in %0d checks, each as the taken records allow",
+               lane_reads_checked, lane_writes_checked, lane_checks);
+      $display("bench: ring hold check over %0d register accesses", rrt_activity_pkg::ring_requests);
+      if (rrt_activity_pkg::ring_errors > 0)
+        fail($sformatf("ring node access fields changed %0d times while access_req was high", rrt_activity_pkg::ring_errors));
+    end else begin
+      $display("bench: lane RAM access and ring hold checks not run, their probes are not bound in this build");
+    end
     $display("bench: %0d cycles, %0d verdicts, %0d descriptors, %0d directed outcomes, %0d uncontended latencies, %0d pass-through cycles",
              cycle, seen_verdict.sum(), seen_result.sum(), directed_checked, uncontended_checked, pt_checked);
     $display("bench: verdicts NEW %0d OVERFLOW %0d INVALID %0d DUP_READ %0d PENDING %0d REPLAY %0d MISS %0d",

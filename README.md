@@ -89,6 +89,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | All testbench runs on the RTL with Verilator |
+| `make bench-activity` | The same runs with probes bound inside the RTL: lane RAM accesses against the taken records, and the ring node's access fields held while a request is open |
 | `make model` | Both Murphi models and their fault variants (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, each saved under build/flow |
 | `make eco` | The flow to GDS, then the timing ECO on the routed database (build/flow/.../eco), whose GDS is the block's |
