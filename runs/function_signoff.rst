@@ -90,7 +90,7 @@ hazard, wrap, ring, reset and random) and passes sustained and backpressure, whi
 none.
 
 ``signoff run signoff/estoril_rrt.toml --only lock,design,bench,coverage,mutants,gatesim``
-on uncommitted work on 0c0f6dc:
+on the working tree committed as 2feda94:
 
 .. list-table::
    :header-rows: 1
