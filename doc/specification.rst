@@ -713,8 +713,8 @@ Signals use M1 to M7, and M8 and M9 carry power only.
      - Wide power straps under the bump array
 
 Bumps are on a 50 um grid centred on the core, VDD and VSS in a checkerboard. Each bump has
-a 20 um pad, and the sign-off sources are the points where M9 straps of its rail cross
-under the pad. At the planned outline the grid holds 5 x 3 bumps, 8 of one rail and 7 of
+a 20 um pad, and the sign-off sources are the points where M9 and M8 straps of its rail
+cross under the pad. At the planned outline the grid holds 5 x 3 bumps, 8 of one rail and 7 of
 the other. In the checkerboard the nearest bumps of one rail are 50 x 1.41, about 71 um,
 apart, so each bump feeds about 5,000 um\ :sup:`2`. Spreading the sources over the pad
 keeps the current from crowding into the thin M9 strap under its centre. You size the M8
@@ -745,11 +745,28 @@ power groups, written by ``tests/ir/ir_map.py liberty``; their timing is unchang
      - 2.0 mW
      - 1.0 mW an access, one read and one write every cycle
 
-The macros add 28 mW in all, spread over their area. Expect the hot spots over the slot
-lanes and under the clock trunk. You clear them with added straps and vias and by
-spreading the trunk's buffers, and you close timing again after each change. The worst
-drop per rail is reported for the virus and the sustained workloads on the final
-database.
+The macros add 28 mW in all, spread over their area. You clear the hot spots with added
+straps and vias and by spreading the trunk's buffers, and you close timing again after
+each change. The worst drop per rail is reported for the virus and the sustained
+workloads on the final database, from sign-off's power and ir groups.
+
+On release-2 (grid with M8 and M9 pairs every 10 um) the virus drew 54.7 mW and the worst
+drop was 1.59% on VDD and 1.62% on VSS. Every hot spot lay on the pass-through bus or
+between the register files. Under the virus each of the 576 bits toggles every cycle, and
+each 3 um register column with its buffers draws 3 to 5 mW, against 0.64 uW/um\ :sup:`2`
+for the core as a whole. The middle column shares its channel with the clock trunk. Each
+register file puts 2 mW into its M4 pins, five times a RAM's density. The drop came mostly
+from the rails and the via stacks up to the nearest M5 pair, and from the M8 and M9
+spacing. The grid therefore has:
+
+* M8 and M9 pairs every 6 um (1 um apart, the layers' wide-metal spacing), so that three
+  or four straps of each rail run under every pad.
+* One M5 pair, halfway between the core's pairs, over each edge column, and two over the
+  middle column and over the gap between the register files.
+
+A what-if analysis of that grid on release-2's database with the virus run's instance power
+gave 0.85% on VDD and 0.86% on VSS. These figures rest on the typical-only memory views and
+the fixed macro power, so they are estimates.
 
 Power-virus workload
 ~~~~~~~~~~~~~~~~~~~~
