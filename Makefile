@@ -9,7 +9,7 @@ FINAL_DIR := $(BUILD)/flow/results/asap7/estoril_rrt/eco
 FINAL_ODB := $(FINAL_DIR)/6_final.odb
 GLOBAL_PLACED_ODB := $(FLOW_RESULTS_DIR)/3_3_place_gp.odb
 
-.PHONY: all help ci signoff-function signoff-early signoff signoff-run signoff-record own-checks \
+.PHONY: all help ci signoff-function signoff-early signoff signoff-run signoff-ir signoff-record own-checks \
   check-sources picture macro-libs
 
 all: place
@@ -26,6 +26,7 @@ help:
 	@echo "make eco               flow to GDS with the timing ECO on the routed database"
 	@echo "make signoff           flow to GDS, the whole sign-off run and the project's own checks"
 	@echo "make signoff-record    the whole sign-off run, writing runs/signoff.csv"
+	@echo "make signoff-ir        sign-off's power and ir groups for the sustained workload, and the drop maps of both"
 	@echo "make handoff           views for chip integration under $(BUILD)/handoff (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)"
 	@echo "make pass-through-doc  pass-through pin table of doc/pass_through.rst, from the final database"
 	@echo "make handoff-check-swap  handoff-check must refuse two swapped pt_out pins"
@@ -93,12 +94,20 @@ ci: signoff-function bench-activity reset-x flow-ci check-sources signoff-early
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-ir || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
+
+# The sustained workload's power and drop on the same database, and the drop
+# maps and table of both workloads under build/ir_maps
+signoff-ir: macro-libs
+	signoff run signoff/estoril_rrt_sustained.toml -j $(SIGNOFF_CORES) --only power,ir --out $(IR_SUSTAINED)
+	$(MAKE) --no-print-directory ir-maps IR_VIRUS=$(BUILD)/signoff/full IR_MAPS_OUT=$(BUILD)/ir_maps \
+	  IR_RUN="final database of $$(git rev-parse --short HEAD), make signoff"
 
 signoff-record:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full
