@@ -88,12 +88,12 @@ check-sources:
 
 ci: signoff-function bench-activity reset-x flow-ci check-sources signoff-early
 
-# The whole sign-off: the flow to GDS, the sign-off run and the project's own
-# checks on the final database, then the hand-off views. Every part runs, and any
-# failure fails the target.
+# The whole sign-off: the flow to GDS, the recorded sign-off run, the sustained
+# workload's drop and the project's own checks on the final database, then the
+# hand-off views. Every part runs, and any failure fails the target.
 signoff: eco
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-record || status=1; \
 	$(MAKE) --no-print-directory signoff-ir || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-check || status=1; \
