@@ -18,10 +18,12 @@ bench-build: $(BENCH_DIR)/Vestoril_rrt_tb
 bench-activity-build: $(ACTIVITY_DIR)/Vestoril_rrt_tb
 
 $(BENCH_DIR)/Vestoril_rrt_tb: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES)
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 2 -Wno-fatal --top-module estoril_rrt_tb -Mdir $(BENCH_DIR) \
 	  $(TB_FILES) $(RTL_FILES) $(MODEL_FILES)
 
 $(ACTIVITY_DIR)/Vestoril_rrt_tb: $(RTL_FILES) $(TB_FILES) $(ACTIVITY_FILES) $(MODEL_FILES)
+	mkdir -p $(ACTIVITY_DIR)
 	verilator --binary --timing -j 2 -Wno-fatal --top-module estoril_rrt_tb -Mdir $(ACTIVITY_DIR) \
 	  $(TB_FILES) $(ACTIVITY_FILES) $(RTL_FILES) $(MODEL_FILES)
 
