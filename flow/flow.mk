@@ -10,8 +10,11 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/estoril_rrt/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/estoril_rrt/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
-ECO_HOLD_MARGIN ?= 8
-ECO_SETUP_MARGIN ?= 5
+# The ECO's own reroute took 8.3 ps of hold and 7.0 ps of setup from what its
+# repair left (release-3: +5.0 to -3.3 ps hold at FF, +4.6 to -2.4 ps setup at
+# SS), so it repairs to these margins.
+ECO_HOLD_MARGIN ?= 15
+ECO_SETUP_MARGIN ?= 12
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 FIT_WIDTH ?= 200
 
@@ -57,7 +60,7 @@ eco: gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc \
   $(FLOW_ROOT)/flow/scripts/eco_timing.tcl $(FLOW_ROOT)/flow/scripts/eco_extract.tcl \
-  $(FLOW_ROOT)/flow/scripts/corner_timing.tcl $(FLOW_ROOT)/flow/scripts/timing_summary.tcl
+  $(FLOW_ROOT)/flow/scripts/corner_timing.tcl $(FLOW_ROOT)/flow/scripts/timing_summary.tcl $(FLOW_MK)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/estoril_rrt/eco $(FLOW_WORK)/objects/asap7/estoril_rrt/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_9_routed.odb
