@@ -11,10 +11,11 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/estoril_rrt/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
 # The ECO's own reroute took 8.3 ps of hold and 7.0 ps of setup from what its
-# repair left (release-3: +5.0 to -3.3 ps hold at FF, +4.6 to -2.4 ps setup at
-# SS), so it repairs to these margins.
-ECO_HOLD_MARGIN ?= 15
-ECO_SETUP_MARGIN ?= 12
+# repair left on release-3. Margins of 15 and 12 ps did not help: the hold
+# repair still stopped at +4.2 ps, with 3,255 buffers instead of 1,085, and
+# the incremental global route after it had not ended in 50 minutes.
+ECO_HOLD_MARGIN ?= 8
+ECO_SETUP_MARGIN ?= 5
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 FIT_WIDTH ?= 200
 
