@@ -114,7 +114,7 @@ the *Estoril-RRT specification* and the *Estoril-RRT interface*.
        is checked at SS with it (RAM clock lead).
      - Post-CTS timing at FF, with SS for the write-enable path. The run record gives the
        hold buffers on RAM inputs.
-     - passes: after the tree no RAM input needed a hold buffer (0 of the hold buffers stand in front of a macro input); the routed lead at FF is 75.2 ps at its least (lane 0) and 115.1 ps at most, 127.1 ps at SS, with the macro branch's long nets at double width (route-4, d5e7e2b), and 75.0 ps after the ECO; the worst macro-input hold is +42.4 ps. Before that change the least lead was 35.3 ps (route-2) and 46.7 ps (route-3). On the clean-checkout run release-1 (6860166, repeated tree) no RAM input has a hold buffer, the least lead at FF is 51.7 ps in the flow's routed report and 61.9 ps in the own clock check, and the worst macro-input hold is +27.9 ps
+     - passes: after the tree no RAM input needed a hold buffer (0 of the hold buffers stand in front of a macro input); the routed lead at FF is 75.2 ps at its least (lane 0) and 115.1 ps at most, 127.1 ps at SS, with the macro branch's long nets at double width (route-4, d5e7e2b), and 75.0 ps after the ECO; the worst macro-input hold is +42.4 ps. Before that change the least lead was 35.3 ps (route-2) and 46.7 ps (route-3). On the clean-checkout run release-1 (6860166, repeated tree) no RAM input has a hold buffer, the least lead at FF is 51.7 ps in the flow's routed report and 61.9 ps in the own clock check, and the worst macro-input hold is +27.9 ps. On release-3 (0a2a45c, clean checkout, leaves split and weak tree drivers upsized) the least lead at FF is 63.0 ps in the flow's routed report and 73.3 ps in the own clock check, and the worst macro-input hold is +20.5 ps
    * - 11
      - At ``SLOTS`` 9 or 10 the band of face-to-face RAM pairs is about 20 um longer than
        a 52%, 1.5:1 core is wide.
@@ -140,7 +140,7 @@ the *Estoril-RRT specification* and the *Estoril-RRT interface*.
        sized from the first grid (Power grid and IR drop).
      - IR run on the first routed database, virus and sustained workloads, with the drop
        maps.
-     - passes: sign-off read VDD 1.62% and VSS 1.69% at 54.2 mW on the routed database of route-4 and 54.4 mW after the ECO (28.0 mW of it macro power), with the memories' Liberty power left out as the specification says (signoff-base-4, signoff-full-3, d5e7e2b); the own check on the final database read 1.12% and 1.28% for the virus and 1.04% and 1.22% for the sustained workload (estimate, RTL activity), and on release-1 (6860166) sign-off read VDD 1.59% and VSS 1.62% at 54.7 mW and the own check 1.13% and 1.24% for the virus and 1.05% and 1.21% for the sustained workload, whose drop maps are in runs/ir/. The first two runs read VSS 3.12% and 2.63% with the kit's macro power counted on top
+     - passes: sign-off read VDD 1.62% and VSS 1.69% at 54.2 mW on the routed database of route-4 and 54.4 mW after the ECO (28.0 mW of it macro power), with the memories' Liberty power left out as the specification says (signoff-base-4, signoff-full-3, d5e7e2b); the own check on the final database read 1.12% and 1.28% for the virus and 1.04% and 1.22% for the sustained workload (estimate, RTL activity), and on release-1 (6860166) sign-off read VDD 1.59% and VSS 1.62% at 54.7 mW and the own check 1.13% and 1.24% for the virus and 1.05% and 1.21% for the sustained workload, whose drop maps are in runs/ir/. The first two runs read VSS 3.12% and 2.63% with the kit's macro power counted on top. With M8 and M9 every 6 um and M5 pairs over the pass-through columns and between the register files, sign-off read VDD 0.92% and VSS 0.90% at 55.3 mW for the virus and 0.77% and 0.70% at 47.9 mW for the sustained workload, each from its own configuration, on release-3 (0a2a45c); the maps are drawn from sign-off's voltage files (runs/ir/)
    * - 14
      - A read at PSN 10, a send at PSN 11 that never reaches the tracker, then a read at
        PSN 12. The second read was not taken as new, and the expected response PSN waited

@@ -102,21 +102,36 @@ Power
 
 The supplies are ``VDD`` and ``VSS``. In the abstract they are M9 straps (USE POWER and
 USE GROUND), 2 um wide and running north to south across the core in a VDD and VSS pair
-every 10 um. M8 straps of the same width and pitch run west to east below them.
+every 6 um. M8 straps of the same width and pitch run west to east below them.
 
-The block is fed through a bump array over its core, with 5 x 3 bumps on a 50 um grid
-centred on the core, VDD and VSS in a checkerboard (8 VDD, 7 VSS) and 20 um pads. Each pad
-lies over two M9 straps of its rail where they cross two M8 straps, and these four
-crossings are its feed points, 32 for VDD and 28 for VSS (*Estoril-RRT specification*, RTL
-freeze and Power grid and IR drop). The corner bumps are VDD, and the middle bump, at
-(131.49, 83.025) um in the abstract's coordinates, is VSS. signoff/power_sources.toml lists
-the feed points in the same coordinates. The IR results of the block hold for these feed
-points, and your bumps must land on them.
+The block is fed through a bump array over its core: 5 x 3 bumps on a 50 um grid centred on
+the core, at x = 31.49, 81.49, 131.49, 181.49 and 231.49 um and y = 33.025, 83.025 and
+133.025 um in the abstract's coordinates. VDD and VSS alternate in a checkerboard with VDD
+at the four corners, which gives 8 VDD and 7 VSS bumps, and each pad is 20 um square and
+lies wholly inside the core (*Estoril-RRT specification*, RTL freeze and Power grid and IR
+drop). Under each pad, three or four M9 straps of its rail cross three or four M8 straps,
+and these crossings are the feed points that the block's IR results assume: 88 for VDD
+and 79 for VSS, listed in signoff/power_sources.toml in the same coordinates. Your bumps
+must land on them and connect every one.
 
-The IR drop budget of the block is at most 3% per rail at 1.25 times the virus
-power, which sign-off checks as 2.4% at the virus power (*Estoril-RRT specification*, Power
-grid and IR drop). It is counted from the feed points to the cells, and the drop in your
-grid, bumps and package adds to it.
+The IR drop budget of the block is at most 3% per rail at 1.25 times the virus power,
+which sign-off checks as 2.4% at the virus power. It is counted from the feed points to the
+cells, and the drop in your grid, bumps and package adds to it. The table gives sign-off's
+figures on the final database of release 1.0 (README, Release 1.0). They are estimates,
+because the memory views are typical only and carry the specification's fixed power.
+
+=========  ========  ===========  ==========================  ==========================
+Workload   Power     Macro power  Worst drop, VDD             Worst drop, VSS
+=========  ========  ===========  ==========================  ==========================
+virus      55.3 mW   28.0 mW      6.41 mV (0.92%)             6.30 mV (0.90%)
+sustained  47.9 mW   28.1 mW      5.38 mV (0.77%)             4.92 mV (0.70%)
+=========  ========  ===========  ==========================  ==========================
+
+At the virus power the block draws 79 mA from 0.7 V. The current divides unevenly over the
+bumps: 7.1 to 12.5 mA per VDD bump and 9.0 to 17.5 mA per VSS bump, the most at the VSS
+bump at (31.49, 83.025) um, next to the west pass-through column. At 1.25 times the virus
+power the worst bump carries about 22 mA. Under the sustained workload the bumps carry 5.9
+to 13.3 mA. The figures per bump are in runs/ir/summary.txt.
 
 
 Clocks and timing
@@ -140,6 +155,23 @@ from the clock pin. At the top, those registers see the clock later than the pin
 block's insertion delay, which the timing models carry as clock-tree-path arcs on
 ``clk_core`` and ``clk_ring``. The models' port arcs refer to the clock pins and include
 that delay. Balance your clock tree against these arcs.
+
+The release database gives these clock figures (own clock check with the final SPEF, and
+sign-off's port skew). Insertion is the mean register arrival from the clock pin, and
+skew is the spread of the register arrivals.
+
+=======  ==================  ===============  ==========  ===================================
+Corner   ``clk_core``        ``clk_core``     Port skew   ``clk_ring``
+         insertion           register skew                insertion, skew
+=======  ==================  ===============  ==========  ===================================
+SS       368.7 ps            89.2 ps          44.8 ps     64.5 ps, 2.1 ps
+TT       277.4 ps            74.4 ps          37.0 ps     47.4 ps, 1.9 ps
+FF       225.1 ps            67.9 ps          32.3 ps     37.6 ps, 1.8 ps
+=======  ==================  ===============  ==========  ===================================
+
+Port skew is the largest distance of a port register's clock arrival from the mean, which
+must stay within 5% of the period (55.6 ps). The port paths meet their budgets at every
+corner except as listed in the README (Status).
 
 Inside the block, the clock pins of the RAMs and register files hang on a shorter branch
 and lead the registers by at least 50 ps at FF, which keeps hold at the RAM inputs without
@@ -182,6 +214,20 @@ flops are the only flops outside the chains. The tester must hold both resets st
 the chains shift, and shift.sdc times them as ports. The clock gates (``ICGx1``) take
 ``scan_en`` as their test enable.
 
+The chains of the release database, as stitched by placement and traced from the final
+netlist by the scan flush check (``make scan-flush``, which shifts a pattern through every
+chain in Icarus and passed on release-3):
+
+=========================================  ===========  ============
+Chains                                     Flops each   Clock
+=========================================  ===========  ============
+0, 3, 6, 9, 12                             448          ``clk_core``
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14           449          ``clk_core``
+15                                         52           ``clk_ring``
+=========================================  ===========  ============
+
+That is 6,782 scan flops, each on exactly one chain.
+
 The scan flop, ``SDFHx1``, has only a QN output, so each flop inverts the chain. A bit
 shifted through a chain of *n* flops comes out inverted when *n* is odd. Patterns must
 therefore follow the chain lengths in the delivered netlist.
@@ -205,5 +251,13 @@ Caveats
   Sign-off extracts each corner itself.
 * The GDS holds ``fakeram_256x128`` and ``fakeregfile_128x64`` as empty cells, because the
   kit has no layout for them.
-* The block is not signed off (README, Status). Its open items are listed in
-  signoff/pending and in the README.
+* The block is not signed off. Release 1.0 (0a2a45c, release-3) misses setup by 2.4 ps at
+  one endpoint inside the block and hold at FF by up to 3.3 ps at 42 endpoints (README,
+  Release 1.0, and signoff/pending). The worst hold miss is inside the pass-through, but
+  inputs of ``s_req_tdata`` into the request buffer miss by up to 1.5 ps and
+  ``scan_in[5]`` by 0.9 ps, so those input budgets are short by that much at FF.
+* The views were written from the release-3 database. All IR and power figures rest on
+  the memories' fixed 2.0 mW and typical-only views.
+* Not checked: antenna rules (the kit has none), the memories' layout (empty cells in the
+  GDS), a timing model of the shift mode, and the block inside a chip's grid, bumps and
+  package.

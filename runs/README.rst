@@ -281,3 +281,53 @@ macro is an estimate.
      - 0 router violations, 478,933 um; DRC 0 beyond stock; LVS pass
      - SIGNOFF OPEN (27 pass): 24 clock pins over 60 ps; pin slew met; IR VDD 1.59%, VSS 1.62% at 54.7 mW; 36,845 cells; own clock check 26 pins over; runs/signoff.csv
      - release_pass.rst, ir/, clocks_summary.txt
+   * - cts-trial-A to cts-trial-G
+     - working tree of 0968cbf, on release-1's placed database
+     - Clock tree and its repair (8 threads), own clock check with placement parasitics
+     - +35.0 (trial G)
+     - 0
+     - +7.6 (slow), +3.9 (fast), trial G
+     -
+     -
+     - tree pins over 60 ps: 2 before (worst 65.7 ps), 0 with trials D to G (worst 50.7 ps, registers 39.5 ps); skew SS 105.1 to 103.6 ps
+     - clock_leaves.rst
+   * - grid-trial
+     - d60ec31, clean checkout
+     - Flow to global route (4 threads), with the grid of M5 pairs over the hot spots and M8 and M9 every 6 um
+     - -3.8 (global route); +28.4 after the tree
+     - -3.8
+     - -9.3 (slow), -30.6 (fast), before the ECO's hold repair
+     - 0
+     -
+     - M5 capacity 851,665 to 843,610; 88 VDD and 79 VSS feed points, equal to the committed sources; skew SS 117.4 ps
+     - clock_leaves.rst
+   * - clean-3
+     - 7c2554f, clean checkout
+     - ``make signoff`` with the new tree and the old grid, stopped during detailed routing, so that release-3's detailed routing had the memory
+     - +19.1 (global route); +35.0 after the tree
+     - 0
+     - -7.4 (slow), -14.5 (fast), before the ECO's hold repair
+     - 0
+     -
+     - skew SS 109.8 ps at global route; tree stage equal to cts-trial-G
+     - clock_leaves.rst
+   * - release-3
+     - 0a2a45c, clean checkout
+     - ``make signoff SIGNOFF_CORES=8``: flow, ECO, GDS, recorded sign-off, sustained IR, own checks, hand-off views (147 minutes)
+     - -2.4 (func SS), +226.5 (func FF); +4.6 before the ECO
+     - -2.4
+     - -3.3 (func FF, 42 endpoints), +16.1 (func SS)
+     - 0
+     - 0 router violations, 482,060 um; DRC 0 beyond stock; LVS pass
+     - SIGNOFF FAIL (27 pass, slack fails); clock slew 46.5 ps, 0 over; port skew 44.8 ps; IR VDD 0.92%, VSS 0.90% at 55.3 mW, sustained 0.77% and 0.70% at 47.9 mW; 37,390 cells, 54.8%; own checks pass; runs/signoff.csv
+     - release_1_0.rst, ir/, clocks_summary.txt
+   * - release-3-eco
+     - 5de0eab, in release-3's folder
+     - ECO with 15 ps hold and 12 ps setup margins, stopped in the incremental global route after 50 minutes
+     - +12.5 after the repair (not routed)
+     -
+     - +4.2 after the repair (not routed), 3,255 hold buffers
+     -
+     -
+     - stopped; margins set back in bcbf503; release-3's ECO database lost with it
+     - release_1_0.rst

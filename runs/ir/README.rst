@@ -1,24 +1,56 @@
 Static IR drop maps
 ===================
 
-The maps in this folder show the static drop on VDD and VSS of the release-2 database
-(commit 1e1d92d) under the virus and the sustained workloads, as sign-off solves it. Each
-workload had its own run of ``signoff --only power,ir``, with signoff/estoril_rrt.toml for
-the virus and signoff/estoril_rrt_sustained.toml for the sustained run. The two share
-signoff/estoril_rrt.settings.toml and differ only in ``[power] workload``.
-``make ir-maps`` drew the maps from the runs' ir/VDD.voltage.csv and ir/VSS.voltage.csv
-and wrote summary.txt (drop, power and current per bump) and hot_spots.txt. Sign-off
+The maps, summary.txt and hot_spots.txt in this folder come from release 1.0 (release-3,
+clean checkout of 0a2a45c). ``make signoff`` ran the virus workload's power and ir groups
+in its recorded sign-off run and the sustained workload's with
+signoff/estoril_rrt_sustained.toml on the same database, and ``make ir-maps`` drew the
+maps from the two runs' ir/VDD.voltage.csv and ir/VSS.voltage.csv. The two configurations
+share signoff/estoril_rrt.settings.toml and differ only in ``[power] workload``. Sign-off
 takes the memories' power as the specification's 2.0 mW a macro over typical-only views,
 so every figure here is an estimate.
 
-To repeat the record::
+.. list-table::
+   :header-rows: 1
 
-    make ir-runs
-    make ir-maps IR_RUN="release-2 database (commit 1e1d92d), signoff --only power,ir"
-    make ir-maps-fail
+   * - Run
+     - Workload
+     - Power
+     - VDD worst drop
+     - VSS worst drop
+   * - release-2 (1e1d92d), M8 and M9 every 10 um
+     - virus
+     - 54.68 mW
+     - 11.10 mV (1.586%)
+     - 11.37 mV (1.624%)
+   * - release-2 (1e1d92d), M8 and M9 every 10 um
+     - sustained
+     - 47.44 mW
+     - 10.16 mV (1.451%)
+     - 10.54 mV (1.505%)
+   * - release-3 (0a2a45c), M8 and M9 every 6 um, M5 pairs over the hot spots
+     - virus
+     - 55.31 mW
+     - 6.41 mV (0.916%)
+     - 6.30 mV (0.900%)
+   * - release-3 (0a2a45c), M8 and M9 every 6 um, M5 pairs over the hot spots
+     - sustained
+     - 47.90 mW
+     - 5.38 mV (0.769%)
+     - 4.92 mV (0.704%)
 
-Drop and power
---------------
+On release-3 the worst pins are hold buffers, on VDD in the channel between lanes 0 and 1
+(25.2, 102.3) and on VSS at the west pass-through column (3.8, 48.1), next to the VSS bump
+that carries the most current (17.5 mA). The middle channel, the east column and the gap
+between the register files, the worst places on release-2, no longer lead. The grid
+what-if on release-2's database had put the new grid at 5.95 mV and 6.00 mV, and release-3
+read 6.41 mV and 6.30 mV on its own, slightly different, placement and power.
+
+The rest of this record is the analysis of release-2 that chose the added straps. Its maps
+were replaced by release-3's.
+
+Release-2: drop and power
+-------------------------
 
 Both rails pass the specification's 2.4% (16.8 mV) at the virus power. The macros draw
 half of the virus power, so the sustained workload draws only 13% less and keeps 92% of
