@@ -91,7 +91,10 @@ sign-off would not have finished in the session. The margins were set back in bc
 release-3's ECO database was lost with that run, because the ECO stage empties its folder
 first. Its sign-off report, logs, maps, clock summary and hand-off views had been copied
 out beforehand, and the layout picture was drawn from release-3's routed database before
-the ECO.
+the ECO. ``make eco`` at 4f8a8f2 (the margins of bcbf503) then redid the ECO in release-3's
+folder, and its timing report (5_9_eco_timing.rpt: before and after the ECO, 1,089 new or
+resized cells) equals release-3's line for line. Its final report, GDS and sign-off were
+not run again in this session.
 
 What would close the slack: hold buffers that the ECO places and routes with the nets that
 they join, so that the reroute keeps their delay, or a second ECO pass on the first pass's

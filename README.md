@@ -74,7 +74,8 @@ its repair left. An ECO with margins of 15 and 12 ps (5de0eab), run in release-3
 stopped its hold repair at +4.2 ps with 3,255 buffers, and its incremental global route had
 not ended after 50 minutes, so that run was stopped and the margins were set back
 (bcbf503). The flow inputs of bcbf503 differ from 0a2a45c's only in a comment and the
-ECO's dependency on flow/flow.mk, and bcbf503 was not built from a clean checkout. Two control mutants survive sign-off's count, and only
+ECO's dependency on flow/flow.mk. bcbf503 was not built from a clean checkout, but its
+ECO, redone in release-3's folder, gave release-3's ECO timing report line for line. Two control mutants survive sign-off's count, and only
 `make bench-activity` kills them, because sign-off refuses a bench that reaches inside the
 design.
 
