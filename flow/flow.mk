@@ -16,6 +16,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
 # the incremental global route after it had not ended in 50 minutes.
 ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 5
+ECO_TOUCH_HOLD_MARGIN ?= 5
+ECO_TOUCH_SETUP_MARGIN ?= 5
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 FIT_WIDTH ?= 200
 
@@ -80,14 +82,16 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 	  RUN_LOG_NAME_STEM=5_9_eco run
 	@test -f $@ || { echo "eco: no $@ written"; exit 1; }
 
-# Repair the slew that the new routes brought, on the ECO's own extraction
-$(ECO_RESULTS)/5_9_slew.done: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/flow/scripts/eco_slew.tcl
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_9_slew run
+# Touch up slew, hold and setup on the extraction of the rerouted database
+$(ECO_RESULTS)/5_9_touch.done: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/flow/scripts/eco_touch_up.tcl
+	$(ORFS) FLOW_VARIANT=eco ECO_TOUCH_HOLD_MARGIN=$(ECO_TOUCH_HOLD_MARGIN) ECO_TOUCH_SETUP_MARGIN=$(ECO_TOUCH_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_touch_up.tcl RUN_LOG_NAME_STEM=5_9_touch run
+	@test -f $(ECO_REPORTS)/5_9_eco_touch.rpt || { echo "eco: no touch-up report written"; exit 1; }
 	touch $@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_9_slew.done
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_9_touch.done
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	@cat $(ECO_REPORTS)/5_9_eco_timing.rpt $(ECO_REPORTS)/5_9_eco_slew.rpt $(ECO_REPORTS)/6_routed_timing.rpt
+	@cat $(ECO_REPORTS)/5_9_eco_timing.rpt $(ECO_REPORTS)/5_9_eco_touch.rpt $(ECO_REPORTS)/6_routed_timing.rpt
 
 flow-global-place: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
