@@ -26,7 +26,9 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries and corners
 # LVT comes first, so flops and clock buffers are LVT and SLVT serves repair.
-export ASAP7_USE_VT = LVT SLVT
+# The ECO's touch-up, final report, GDS and hand-off views add RVT
+# (ESTORIL_EXTRA_VT), since the touch-up slows short paths with it.
+export ASAP7_USE_VT = LVT SLVT $(ESTORIL_EXTRA_VT)
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

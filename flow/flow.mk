@@ -16,8 +16,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
 # the incremental global route after it had not ended in 50 minutes.
 ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 5
-ECO_TOUCH_HOLD_MARGIN ?= 5
-ECO_TOUCH_SETUP_MARGIN ?= 5
+ECO_TOUCH_HOLD_MARGIN ?= 2
+ECO_TOUCH_SETUP_MARGIN ?= 2
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 FIT_WIDTH ?= 200
 
@@ -82,15 +82,17 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 	  RUN_LOG_NAME_STEM=5_9_eco run
 	@test -f $@ || { echo "eco: no $@ written"; exit 1; }
 
-# Touch up slew, hold and setup on the extraction of the rerouted database
+# Touch up hold and setup by threshold swaps, with no cell moved or wire changed
+# The touch-up, the final report and the GDS read the RVT cells as well.
 $(ECO_RESULTS)/5_9_touch.done: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/flow/scripts/eco_touch_up.tcl
-	$(ORFS) FLOW_VARIANT=eco ECO_TOUCH_HOLD_MARGIN=$(ECO_TOUCH_HOLD_MARGIN) ECO_TOUCH_SETUP_MARGIN=$(ECO_TOUCH_SETUP_MARGIN) \
+	$(ORFS) FLOW_VARIANT=eco ESTORIL_EXTRA_VT=RVT ECO_TOUCH_HOLD_MARGIN=$(ECO_TOUCH_HOLD_MARGIN) \
+	  ECO_TOUCH_SETUP_MARGIN=$(ECO_TOUCH_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_touch_up.tcl RUN_LOG_NAME_STEM=5_9_touch run
 	@test -f $(ECO_REPORTS)/5_9_eco_touch.rpt || { echo "eco: no touch-up report written"; exit 1; }
 	touch $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_9_touch.done
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco ESTORIL_EXTRA_VT=RVT do-6_final.sdc do-6_report do-gds
 	@cat $(ECO_REPORTS)/5_9_eco_timing.rpt $(ECO_REPORTS)/5_9_eco_touch.rpt $(ECO_REPORTS)/6_routed_timing.rpt
 
 flow-global-place: floorplan

@@ -13,7 +13,7 @@ PASS_THROUGH_DOC := doc/pass_through.rst
 # Sessions run through ORFS for the platform's library lists, two threads each
 HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(abspath $(HANDOFF_DIR))/orfs \
-  FLOW_VARIANT=handoff NUM_CORES=2 RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/handoff_views.tcl
+  FLOW_VARIANT=handoff ESTORIL_EXTRA_VT=RVT NUM_CORES=2 RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/handoff_views.tcl
 
 .PHONY: handoff handoff-check handoff-check-fail handoff-check-swap pass-through-doc
 

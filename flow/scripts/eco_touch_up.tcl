@@ -1,113 +1,173 @@
-# Touch-up repair on the rerouted ECO database
+# Threshold touch-up on the rerouted ECO database
 
-# Repair what the ECO's own reroute took back, and route only those nets
-# The ECO routes every signal net again. On release-3 that moved hold by up to
-# 8.3 ps and setup by up to 7.0 ps and left hold and setup a few ps short, and
-# on release-1 a longer new route took one net's slew to 0.371 ns at SS. This
-# stage reads the extraction of the rerouted database (equal to sign-off's on
-# release-3), repairs slew, hold and setup with small margins, and removes the
-# wires of the nets at each new or resized cell only. A database that misses
-# nothing is written unchanged.
+# Repair the last few ps by threshold swaps alone
+# The ECO routes every signal net again. On release-3 that took up to 8.3 ps
+# of hold and 7.0 ps of setup from what its repair left, and the release then
+# missed hold by 3.3 ps at 42 endpoints and setup by 2.4 ps at one. A second
+# repair that inserts buffers needs the router again: run on release-3, the
+# detailed router went over the whole block, kept 495 violations after two
+# passes of 10 to 14 minutes and stopped with DRT-1231 on a pin of a net that
+# the repair had not touched. The kit's LVT, SLVT and RVT cells share one
+# layout apart from the implant, so a swap between them changes no pin, wire
+# or parasitic. This stage slows cells on short paths (SLVT to LVT to RVT) and
+# speeds cells on long paths (RVT to LVT to SLVT), each swap kept only if the
+# other check through the cell keeps its margin, and reads the same
+# extraction throughout.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set db [ord::get_db]
+
+# Add the RVT cells' layout views
+# The database holds the masters of the flow's LVT and SLVT libraries only.
+if { [$db findMaster BUFx2_ASAP7_75t_R] == "NULL" } {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+if { [llength [get_lib_cells */BUFx2_ASAP7_75t_R]] == 0 } {
+  error "touch-up: no RVT Liberty loaded (ESTORIL_EXTRA_VT=RVT)"
+}
 
 # Read the extraction of the rerouted database at both corners
 read_spef -corner slow $::env(RESULTS_DIR)/5_9_eco.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_9_eco.spef
+
+# Read the constraints again with the routed tree
+# The written copy keeps the port budgets of the tree stage. Sign-off counts
+# them from the routed mean clock arrival, which showed 25 input hold misses
+# on release-3 that the written copy did not.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+source $::env(ESTORIL_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/timing_summary.tcl
 set ::summary [tree_summary "rerouted, before the touch-up"]
-puts [join $::summary \n]
 
-# Repair with the fillers out of the rows
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -hold -hold_margin $::env(ECO_TOUCH_HOLD_MARGIN) -max_iterations 200 -verbose
-repair_timing -setup -setup_margin $::env(ECO_TOUCH_SETUP_MARGIN) -max_iterations 200 -verbose
+set hold_margin $::env(ECO_TOUCH_HOLD_MARGIN)
+set setup_margin $::env(ECO_TOUCH_SETUP_MARGIN)
 
-# Legalize the new and resized cells around the others
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
+# Find the flavour of a master, or nothing for cells without one
+proc flavour_master { master_name direction } {
+  if { ![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $master_name -> stem flavour] } {
+    return ""
   }
-}
-set removed 0
-dict for {name master} $before {
-  if { [$block findInst $name] == "NULL" } {
-    incr removed
+  set order [dict get $::flavour_steps $direction]
+  if { ![dict exists $order $flavour] } {
+    return ""
   }
-}
-if { [llength $changed] == 0 && $removed == 0 } {
-  lappend ::summary "touch-up: no cell changed, the database is kept as routed"
-  puts [lindex $::summary end]
-  set out [open $::env(REPORTS_DIR)/5_9_eco_touch.rpt w]
-  puts $out [join $::summary \n]
-  close $out
-  exit
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
+  set target $stem[dict get $order $flavour]
+  # The kit's RVT fast and slow views disagree on these cells' arcs (STA-1111)
+  if { [string match *_R $target] && [regexp {^(HA|FA|XOR2|XNOR2)} $target] } {
+    return ""
   }
+  if { [$::db findMaster $target] == "NULL" || [llength [get_lib_cells */$target]] == 0 } {
+    return ""
+  }
+  return $target
 }
-set violations [check_placement -verbose]
-if { $violations != 0 && $violations != "" } {
-  error "check_placement found $violations violations after the touch-up"
-}
+set ::flavour_steps [dict create slower [dict create SL L L R] faster [dict create R L L SL]]
 
-# Route the nets at the changed cells again
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net isSpecial] || [$net getName] in $nets } {
+# List the cells of a path from its end back to its launching register
+proc path_cells { path_end } {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
       continue
     }
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    set inst [$::block findInst [get_full_name [$pin instance]]]
+    if { $inst == "NULL" || [[$inst getMaster] isBlock] } {
+      break
     }
-    lappend nets [$net getName]
+    lappend cells $inst
+    if { [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]] } {
+      break
+    }
   }
-}
-global_route -end_incremental
-lappend ::summary "touch-up: [llength $changed] new or resized cells, $removed removed, [llength $nets] nets routed again ([join [lmap inst $changed {$inst getName}] {, }])"
-puts [lindex $::summary end]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_9_touch_drc.rpt -output_maze $::env(RESULTS_DIR)/touch_maze.log -verbose 1
-if { ![design_is_routed] } {
-  error "the touch-up left unrouted nets"
+  return $cells
 }
 
-# Fill, connect the supplies and write the database before any extraction
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Worst slack through every pin of a cell
+proc cell_slack { inst side } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial] } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_$side]
+    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
-# Timing after the touch-up, on a fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_9_touch.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_9_touch.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_9_touch.spef
-set ::summary [concat $::summary [tree_summary "routed, after the touch-up"]]
+# Swap cells on the paths that miss one check, guarded by the other
+# side is min (hold, cells slowed) or max (setup, cells sped up).
+proc touch_up { side corner margin other_margin } {
+  set direction [expr { $side eq "min" ? "slower" : "faster" }]
+  set other [expr { $side eq "min" ? "max" : "min" }]
+  set swaps 0
+  set tried [dict create]
+  for { set round 1 } { $round <= 20 } { incr round } {
+    set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    puts "touch-up $side round $round: [llength $ends] endpoints under $margin ps"
+    if { [llength $ends] == 0 } {
+      break
+    }
+    # Note the paths by name, since a swap invalidates the path objects
+    set work {}
+    foreach path_end $ends {
+      lappend work [list [get_full_name [[$path_end path] pin]] [lmap inst [path_cells $path_end] {$inst getName}]]
+    }
+    set progress 0
+    foreach item $work {
+      lassign $item end_pin names
+      foreach name $names {
+        if { [dict exists $tried $name] } {
+          continue
+        }
+        set inst [$::block findInst $name]
+        set old [[$inst getMaster] getName]
+        set new [flavour_master $old $direction]
+        if { $new eq "" } {
+          continue
+        }
+        set before [get_property [get_pins $end_pin] slack_$side]
+        if { $before >= $margin } {
+          break
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+        set after [get_property [get_pins $end_pin] slack_$side]
+        if { $after <= $before || [cell_slack $inst $other] < $other_margin } {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+          dict set tried $name 1
+          continue
+        }
+        puts [format "  %s %s -> %s, %s %.2f -> %.2f ps" $name $old $new $end_pin $before $after]
+        incr swaps
+        set progress 1
+      }
+    }
+    if { !$progress } {
+      break
+    }
+  }
+  return $swaps
+}
+
+set hold_swaps [touch_up min fast $hold_margin $setup_margin]
+set setup_swaps [touch_up max slow $setup_margin $hold_margin]
+lappend ::summary "touch-up: $hold_swaps threshold swaps for hold, $setup_swaps for setup, no cell moved and no wire changed"
+set ::summary [concat $::summary [tree_summary "after the touch-up"]]
+puts [join $::summary \n]
 set out [open $::env(REPORTS_DIR)/5_9_eco_touch.rpt w]
 puts $out [join $::summary \n]
 close $out
-puts [join $::summary \n]
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_touch_hold_after.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_touch_setup_after.rpt
+
+# Write the database when a cell changed
+if { $hold_swaps + $setup_swaps > 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

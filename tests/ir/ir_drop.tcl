@@ -7,8 +7,8 @@ set sdc $::env(IR_SDC)
 set macro_mw $::env(IR_MACRO_MW)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Read the typical-corner libraries of both Vt flavours, and the macros' copies without power
-foreach vt {L SL} {
+# Read the typical-corner libraries of the three Vt flavours, and the macros' copies without power
+foreach vt {L SL R} {
   foreach group {AO_${vt}VT_TT_nldm_211120.lib.gz INVBUF_${vt}VT_TT_nldm_220122.lib.gz
                  OA_${vt}VT_TT_nldm_211120.lib.gz SEQ_${vt}VT_TT_nldm_220123.lib
                  SIMPLE_${vt}VT_TT_nldm_211120.lib.gz} {
