@@ -16,6 +16,7 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
 # the incremental global route after it had not ended in 50 minutes.
 ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 5
+ECO_CLOCK_SLEW_PS ?= 58
 ECO_TOUCH_HOLD_MARGIN ?= 2
 ECO_TOUCH_SETUP_MARGIN ?= 2
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
@@ -63,7 +64,8 @@ eco: gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc \
   $(FLOW_ROOT)/flow/scripts/eco_timing.tcl $(FLOW_ROOT)/flow/scripts/eco_extract.tcl \
-  $(FLOW_ROOT)/flow/scripts/corner_timing.tcl $(FLOW_ROOT)/flow/scripts/timing_summary.tcl $(FLOW_MK)
+  $(FLOW_ROOT)/flow/scripts/eco_clock_slew.tcl $(FLOW_ROOT)/flow/scripts/corner_timing.tcl \
+  $(FLOW_ROOT)/flow/scripts/timing_summary.tcl $(FLOW_MK)
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(FLOW_WORK)/logs/asap7/estoril_rrt/eco $(FLOW_WORK)/objects/asap7/estoril_rrt/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_9_routed.odb
@@ -78,6 +80,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_timing.tcl RUN_LOG_NAME_STEM=5_9_corner_$$corner run \
 	    || exit 1; \
 	done
+	$(ORFS) FLOW_VARIANT=eco ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_clock_slew.tcl \
+	  RUN_LOG_NAME_STEM=5_9_clock run
+	@test -f $(ECO_RESULTS)/5_9_clock_pins.txt || { echo "eco: no clock slew list written"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_9_eco run
 	@test -f $@ || { echo "eco: no $@ written"; exit 1; }

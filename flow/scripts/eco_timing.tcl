@@ -55,9 +55,67 @@ proc eco_misses { } {
   }
   return $misses
 }
+# Clock pins over the typical slew bound, listed by eco_clock_slew.tcl
+set clock_file $::env(RESULTS_DIR)/5_9_clock_pins.txt
+if { ![file exists $clock_file] } {
+  error "no clock slew list in $clock_file"
+}
+set clock_loads [dict create]
+set handle [open $clock_file]
+foreach line [split [string trim [read $handle]] \n] {
+  if { [llength $line] == 3 } {
+    dict lappend clock_loads [lindex $line 0] [lrange $line 1 2]
+  } elseif { [string trim $line] ne "" } {
+    error "unreadable line '$line' in $clock_file"
+  }
+}
+close $handle
+
+# Give each listed net's far pins a buffer at their centre
+proc buffer_clock_loads { clock_loads } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set count 0
+  dict for {net_name pins} $clock_loads {
+    set net [$block findNet $net_name]
+    if { $net == "NULL" } {
+      error "clock net $net_name not found"
+    }
+    set iterms {}
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign $pin inst_name pin_name
+      set inst [$block findInst $inst_name]
+      set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm $pin_name] }]
+      if { $iterm == "NULL" || [$iterm getNet] != $net } {
+        error "clock pin $inst_name/$pin_name is not on $net_name"
+      }
+      set box [[$iterm getInst] getBBox]
+      incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      lappend iterms $iterm
+    }
+    set name clock_slew_buffer_$count
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    incr count
+  }
+  return $count
+}
+
 set routed_again 0
-if { [eco_misses] == 0 } {
-  lappend ::summary "ECO: nothing missed at either corner alone, the database is kept as routed"
+if { [eco_misses] == 0 && [dict size $clock_loads] == 0 } {
+  lappend ::summary "ECO: nothing missed at either corner alone and no clock pin over the typical bound, the database is kept as routed"
 } else {
   # Repair with the fillers out of the rows
   remove_fillers
@@ -66,6 +124,9 @@ if { [eco_misses] == 0 } {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  set clock_buffers [buffer_clock_loads $clock_loads]
+  lappend ::summary "ECO: $clock_buffers clock buffers for [llength [concat {*}[dict values $clock_loads]]] clock pins over the typical slew bound"
+  puts [lindex $::summary end]
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 400 -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 400 -verbose
