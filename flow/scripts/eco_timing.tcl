@@ -71,7 +71,7 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
-# Give each listed net's far pins a buffer at their centre
+# Give each listed net's far pins a buffer of their own
 proc buffer_clock_loads { clock_loads } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -96,9 +96,22 @@ proc buffer_clock_loads { clock_loads } {
       incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
       lappend iterms $iterm
     }
+    set x [expr { $x / [llength $iterms] }]
+    set y [expr { $y / [llength $iterms] }]
+
+    # Place the buffer halfway from the driver, so both wires are half as long
+    # A buffer at the pins alone would leave a single far pin's wire as it was.
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] } {
+        set box [[$driver getInst] getBBox]
+        set x [expr { ($x + ([$box xMin] + [$box xMax]) / 2) / 2 }]
+        set y [expr { ($y + ([$box yMin] + [$box yMax]) / 2) / 2 }]
+        break
+      }
+    }
     set name clock_slew_buffer_$count
     set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
