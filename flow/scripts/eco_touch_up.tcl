@@ -73,7 +73,7 @@ proc path_cells { path_end } {
     if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
       continue
     }
-    set inst [$::block findInst [get_full_name [$pin instance]]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     if { $inst == "NULL" || [[$inst getMaster] isBlock] } {
       break
     }
@@ -109,6 +109,9 @@ proc touch_up { side corner margin other_margin } {
   set swaps 0
   set tried [dict create]
   for { set round 1 } { $round <= 20 } { incr round } {
+    # Time the whole design again, since after many flop swaps the incremental
+    # update reported a setup WNS of -941 ps that a fresh session did not show
+    sta::delays_invalid
     set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $margin]
     puts "touch-up $side round $round: [llength $ends] endpoints under $margin ps"
@@ -159,6 +162,7 @@ proc touch_up { side corner margin other_margin } {
 set hold_swaps [touch_up min fast $hold_margin $setup_margin]
 set setup_swaps [touch_up max slow $setup_margin $hold_margin]
 lappend ::summary "touch-up: $hold_swaps threshold swaps for hold, $setup_swaps for setup, no cell moved and no wire changed"
+sta::delays_invalid
 set ::summary [concat $::summary [tree_summary "after the touch-up"]]
 puts [join $::summary \n]
 set out [open $::env(REPORTS_DIR)/5_9_eco_touch.rpt w]
