@@ -49,8 +49,9 @@ written in a separate session with only its corner's libraries loaded, because w
 several corners in one session the fast model took the slow clock-to-output. The session
 reads the final database, the SPEF and the func constraints with propagated clocks. Its
 copy of the constraints has no ``set_driving_cell``, since the model would otherwise count
-the clock port's driver into every arc. The netlist instantiates ASAP7 cells of the LVT and
-SLVT libraries and the 14 macros, so you need the kit's views to read it.
+the clock port's driver into every arc. The netlist instantiates ASAP7 cells of the LVT, SLVT
+and RVT libraries and the 14 macros, so you need the kit's views of all three to read
+it. RVT cells appear only where the ECO's touch-up slowed a short path.
 
 ``make handoff-check`` checks the views as they stand, without building them. It fails
 when a view is missing or empty, when the abstract's pins differ from the netlist's ports or
@@ -94,7 +95,7 @@ The abstract is written with ``-bloat_occupied_layers``, which obstructs each la
 block uses over the whole outline rather than only where it has shapes. A top-level route
 may cross the block only on a layer that the block does not use. The block uses M1 to M7
 for signals and M8 and M9 for power. All nine metal layers are therefore blocked, as are
-the LVT and SLVT implant layers, and you route around the block.
+the implant layers of the three Vt flavours, and you route around the block.
 
 
 Power
@@ -117,14 +118,14 @@ must land on them and connect every one.
 The IR drop budget of the block is at most 3% per rail at 1.25 times the virus power,
 which sign-off checks as 2.4% at the virus power. It is counted from the feed points to the
 cells, and the drop in your grid, bumps and package adds to it. The table gives sign-off's
-figures on the final database of release 1.0 (README, Release 1.0). They are estimates,
+figures on the final database of release 1.1 (README, Release 1.1). They are estimates,
 because the memory views are typical only and carry the specification's fixed power.
 
 =========  ========  ===========  ==========================  ==========================
 Workload   Power     Macro power  Worst drop, VDD             Worst drop, VSS
 =========  ========  ===========  ==========================  ==========================
-virus      55.3 mW   28.0 mW      6.41 mV (0.92%)             6.30 mV (0.90%)
-sustained  47.9 mW   28.1 mW      5.38 mV (0.77%)             4.92 mV (0.70%)
+virus      55.3 mW   28.0 mW      6.12 mV (0.87%)             6.22 mV (0.89%)
+sustained  47.9 mW   28.1 mW      5.37 mV (0.77%)             4.93 mV (0.70%)
 =========  ========  ===========  ==========================  ==========================
 
 At the virus power the block draws 79 mA from 0.7 V. The current divides unevenly over the
@@ -164,9 +165,9 @@ skew is the spread of the register arrivals.
 Corner   ``clk_core``        ``clk_core``     Port skew   ``clk_ring``
          insertion           register skew                insertion, skew
 =======  ==================  ===============  ==========  ===================================
-SS       368.7 ps            89.2 ps          44.8 ps     64.5 ps, 2.1 ps
-TT       277.4 ps            74.4 ps          37.0 ps     47.4 ps, 1.9 ps
-FF       225.1 ps            67.9 ps          32.3 ps     37.6 ps, 1.8 ps
+SS       363.9 ps            98.2 ps          41.8 ps     64.7 ps, 2.4 ps
+TT       272.8 ps            72.2 ps          33.6 ps     47.5 ps, 2.3 ps
+FF       220.5 ps            62.6 ps          28.9 ps     37.7 ps, 2.2 ps
 =======  ==================  ===============  ==========  ===================================
 
 Port skew is the largest distance of a port register's clock arrival from the mean, which
@@ -216,7 +217,7 @@ the chains shift, and shift.sdc times them as ports. The clock gates (``ICGx1``)
 
 The chains of the release database, as stitched by placement and traced from the final
 netlist by the scan flush check (``make scan-flush``, which shifts a pattern through every
-chain in Icarus and passed on release-3):
+chain in Icarus and passed on release-3 and release-4):
 
 =========================================  ===========  ============
 Chains                                     Flops each   Clock
@@ -251,13 +252,13 @@ Caveats
   Sign-off extracts each corner itself.
 * The GDS holds ``fakeram_256x128`` and ``fakeregfile_128x64`` as empty cells, because the
   kit has no layout for them.
-* The block is not signed off. Release 1.0 (0a2a45c, release-3) misses setup by 2.4 ps at
-  one endpoint inside the block and hold at FF by up to 3.3 ps at 42 endpoints (README,
-  Release 1.0, and signoff/pending). The worst hold miss is inside the pass-through, but
-  inputs of ``s_req_tdata`` into the request buffer miss by up to 1.5 ps and
-  ``scan_in[5]`` by 0.9 ps, so those input budgets are short by that much at FF.
-* The views were written from the release-3 database. All IR and power figures rest on
-  the memories' fixed 2.0 mW and typical-only views.
+* Sign-off passes on release 1.1 (release-4, flow of c9459e3), but the block is not
+  signed off: the project's own clock check finds two clock gate inputs of counter 0 at
+  60.2 ps at typical (README, Release 1.1). Timing at the ports meets its budgets, with
+  +4.6 ps of hold at FF on ``s_req_tdata`` inputs into the request buffer as the least.
+* The views were written from the release-4 database. Its netlist holds one RVT cell, a
+  hold buffer that the touch-up slowed. All IR and power figures rest on the memories'
+  fixed 2.0 mW and typical-only views.
 * Not checked: antenna rules (the kit has none), the memories' layout (empty cells in the
   GDS), a timing model of the shift mode, and the block inside a chip's grid, bumps and
   package.

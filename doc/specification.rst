@@ -661,8 +661,9 @@ and the north half trunk of each column takes a BUFx24 repeater halfway from the
 The clock slew at typical must be at most 60 ps at every pin of the tree: register and
 macro clock pins, which sign-off reads, and buffer and clock gate pins, which the own clock
 check reads at every corner and mode. The tree is built from placement parasitics, so the
-timing ECO reads the routed tree at typical once more. Each clock pin over 58 ps gets a
-BUFx12 at the centre of its net's listed pins before the ECO routes again.
+timing ECO reads the routed tree at typical once more. The pins of a net that are over 58
+ps get a BUFx12 of their own, halfway between the net's driver and their centre, before the
+ECO routes again.
 
 RAM clock lead
 ~~~~~~~~~~~~~~

@@ -331,3 +331,63 @@ macro is an estimate.
      -
      - stopped; margins set back in bcbf503; release-3's ECO database lost with it
      - release_1_0.rst
+   * - touch-trial-1
+     - bb823c5, on release-3's ECO database
+     - Second repair with buffers (2 hold buffers, 3 resized), only their nets routed again; stopped by the router
+     - -2.4 before
+     -
+     - -3.3 before
+     -
+     - 497 and 495 violations after two passes, then DRT-1231 on an untouched pin
+     - dropped
+     - eco_touch_up.rst
+   * - touch-trial-2
+     - 8f4d4ab, on release-3's ECO database
+     - Threshold touch-up, final report and GDS (4 threads)
+     - +4.2 (func SS)
+     - 0
+     - +1.5 (func FF)
+     - 0
+     - no wire changed
+     - 158 swaps for hold, 1 for setup; 158 RVT cells
+     - eco_touch_up.rst
+   * - touch-signoff
+     - 8f4d4ab, scratch clone on touch-trial-2's database
+     - Whole sign-off, ``-j 6``
+     - +4.153 (func SS)
+     - 0
+     - +1.503 (func FF)
+     - 0
+     - 0 router violations; DRC 0 beyond stock; LVS pass
+     - SIGNOFF FAIL (28 pass): slack failed only on its three pending rows, with nothing failing under them; rows removed in c9459e3
+     - eco_touch_up.rst
+   * - release-4
+     - clean clone of bb823c5, brought to 8f4d4ab before the ECO and to c9459e3 during it
+     - ``make signoff SIGNOFF_CORES=8``: flow, ECO, touch-up, GDS, recorded sign-off, sustained IR, own checks, hand-off views
+     - +9.856 (func SS), +236.1 (func FF); +5.6 before the ECO
+     - 0
+     - +4.551 (func FF), +8.2 (func SS)
+     - 0
+     - 0 router violations, 480,650 um; DRC 0 beyond stock; LVS pass
+     - SIGNOFF PASS (28 pass); clock slew 49.5 ps; port skew 41.8 ps; IR VDD 0.87%, VSS 0.89% at 55.3 mW, sustained 0.77% and 0.70% at 47.9 mW; 37,410 cells, 54.8%; own clock check failed (2 tree pins at 60.2 ps), so make signoff FAIL; runs/signoff.csv
+     - eco_touch_up.rst
+   * - release-4b
+     - 7259685, in release-4's folder
+     - ``make signoff`` again from the ECO (clock slew list, then the ECO with the buffers); stopped in the ECO's repair to free memory for release-5
+     -
+     -
+     -
+     -
+     -
+     - clock slew list: the two ICG pins of release-4 (59.8 and 59.9 ps before the reroute)
+     - eco_touch_up.rst
+   * - release-5
+     - clean clone of c9459e3, brought to 7259685 during the base detailed route; ``make signoff`` again at d600640 (ECO onwards) and at 07c2e95 (touch-up onwards)
+     - ``make signoff SIGNOFF_CORES=8``: flow, ECO with clock slew buffers, touch-up, GDS, recorded sign-off, sustained IR, own checks, hand-off views
+     - +3.5 (func SS), +222.2 (func FF); -4.8 before the ECO
+     - 0
+     - +1.1 (func FF), +1.4 (func SS)
+     - 0
+     - 0 router violations, 483,119 um; DRC 0 beyond stock; LVS pass
+     - SIGNOFF FAIL (27 pass): port skew 55.9 ps against 55.6 ps at one register; clock slew 45.5 ps; IR VDD 0.87%, VSS 0.91% at 55.4 mW; 37,494 cells, 54.8%; own checks pass (worst tree pin 57.4 ps at typical, 0 of 9,574 over; SLVT 5.82%, RVT 177 cells); its record was not kept in runs/signoff.csv, which holds release-4's
+     - eco_touch_up.rst
