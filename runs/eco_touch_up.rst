@@ -238,7 +238,8 @@ Sign-off failed on one item of the clocks group, and every other group passed::
 
 The own checks passed, the clock check with 0 of 9,574 tree pins over 60 ps at typical and
 the worst 57.4 ps at the snapshot gate input of counter 0 (60.2 ps on release-4). The
-netlist holds 177 RVT cells and 5.82% SLVT. Register skew at SS rose
+netlist holds 177 RVT cells and 5.82% SLVT. The hand-off views were written and
+``handoff-check`` passed, so ``make signoff`` failed on the sign-off verdict alone. Register skew at SS rose
 to 109.9 ps (release-4: 98.2 ps), and the latest register arrived at 436.0 ps against
 417.5 ps. The same register was the worst port register on release-3 and release-4 (44.8
 and 41.8 ps). Release-5's tree differs from release-4's, and its ECO put a buffer on the
@@ -246,6 +247,11 @@ root net in front of ``clkbuf_1_0_0_clk_core``; which of the two made that regis
 was not traced. A guard that keeps the ECO's clock buffers off the paths to port
 registers, or a port-skew step in the touch-up (a faster flavour on the late register's
 leaf driver), was not written.
+
+With that row in signoff/pending, ``signoff run --only clocks`` on release-5's database
+(its own --out) reads::
+
+    OPEN  clocks       15 of 16 items passed, 368 s
 
 Release 1.1 therefore stays at release-4, whose sign-off passed with nothing pending and
 whose only miss is the own clock check (two pins at 60.2 ps). The pending list at the head
