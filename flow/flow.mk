@@ -19,6 +19,9 @@ ECO_SETUP_MARGIN ?= 5
 ECO_CLOCK_SLEW_PS ?= 58
 ECO_TOUCH_HOLD_MARGIN ?= 2
 ECO_TOUCH_SETUP_MARGIN ?= 2
+# Port register skew is trimmed to sign-off's bound less this margin, for the
+# difference between the flow's extraction and sign-off's
+ECO_PORT_SKEW_MARGIN_PS ?= 5
 FLOW_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 FIT_WIDTH ?= 200
 
@@ -89,9 +92,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 
 # Touch up hold and setup by threshold swaps, with no cell moved or wire changed
 # The touch-up, the final report and the GDS read the RVT cells as well.
-$(ECO_RESULTS)/5_9_touch.done: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/flow/scripts/eco_touch_up.tcl
+$(ECO_RESULTS)/5_9_touch.done: $(ECO_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/flow/scripts/eco_touch_up.tcl \
+  $(FLOW_ROOT)/flow/scripts/port_skew.tcl
 	$(ORFS) FLOW_VARIANT=eco ESTORIL_EXTRA_VT=RVT ECO_TOUCH_HOLD_MARGIN=$(ECO_TOUCH_HOLD_MARGIN) \
-	  ECO_TOUCH_SETUP_MARGIN=$(ECO_TOUCH_SETUP_MARGIN) \
+	  ECO_TOUCH_SETUP_MARGIN=$(ECO_TOUCH_SETUP_MARGIN) ECO_PORT_SKEW_MARGIN_PS=$(ECO_PORT_SKEW_MARGIN_PS) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_touch_up.tcl RUN_LOG_NAME_STEM=5_9_touch run
 	@test -f $(ECO_REPORTS)/5_9_eco_touch.rpt || { echo "eco: no touch-up report written"; exit 1; }
 	touch $@

@@ -256,3 +256,76 @@ With that row in signoff/pending, ``signoff run --only clocks`` on release-5's d
 Release 1.1 therefore stays at release-4, whose sign-off passed with nothing pending and
 whose only miss is the own clock check (two pins at 60.2 ps). The pending list at the head
 holds release-5's port skew row.
+
+Port skew trim in the touch-up
+------------------------------
+
+The clock path of release-5's worst port register, at SS on its final database (sign-off's
+extraction, a session of its own)::
+
+    clk_core (in)                     24.4 ps
+    clock_repeater_1_0   BUFx12 L     38.8
+    clkbuf_0_clk_core    BUFx24 L     43.1
+    clock_slew_buffer_1  BUFx12 L     33.1   the ECO's clock slew buffer on the root net
+    clkbuf_1_0_0_clk_core BUFx12 L    36.8
+    delaybuf_22_clk_core BUFx8 L      47.6   the tree builder's delay buffers
+    delaybuf_21_clk_core BUFx12 L     44.3
+    clock_repeater_1_1   BUFx24 L     46.6
+    clkbuf_leaf_15_clk_core BUFx8 L   56.1
+    u_count_gate.u_icg   ICGx1 L      22.1
+    two levels behind the gate        59.7   CLK at 453.8 ps (late, derated)
+
+Half of the tree lies behind ``clkbuf_1_0_0_clk_core``, so the ECO's root-net buffer made
+that half 33 ps later, and the tree builder had already given it two delay buffers. The
+touch-up now starts with a port skew step (port_skew.tcl, sourced by eco_touch_up.tcl). It
+measures the skew as sign-off counts it: the mean of all registers of the clock (macros
+left out, each at the midpoint of its early and late latency, by the helper that the
+constraints source), and the registers that launch to an output or capture from an input
+with the scan enable and scan mode held at 0, as the functional constraints hold them.
+While a register lies more than the bound less 5 ps from the mean (5% of the period, or
+30 ps if more), it tries a faster flavour (a slower one for an early register) on each
+clock cell from the register back to the port, keeps the swap that lowers the worst excess
+most if the design's setup and hold WNS keep their 2 ps margins (or get no worse), and
+measures again. The constraints are then read again, since the port budgets follow the
+mean, before the hold and setup swaps. The port register list of the session, 1,836, is
+two more than sign-off's 1,834; on release-5's final database the session measured 55.93
+ps at the same register as sign-off.
+
+Two trials on release-5's touched ECO database (make eco in a scratch copy of its folder,
+touch-up onwards), each followed by ``signoff run --only clocks,slack`` with its own --out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Port registers
+     - Swaps
+     - Port skew, SS (ps)
+     - Register skew, SS (ps)
+     - Setup, SS / hold, FF (ps)
+   * - release-5 (before)
+     -
+     -
+     - 55.9 (sign-off)
+     - 109.9
+     - +3.5 / +1.1
+   * - port-trial-1: scan paths counted as well (scan enable free)
+     - 1,905 cells
+     - 6 (``delaybuf_21``, ``clock_slew_buffer_1``, three leaf buffers, one gated buffer to SLVT)
+     - 48.8 (sign-off)
+     - 88.8
+     - +3.5 / +3.6
+   * - port-trial-2: functional port paths, as committed
+     - 1,836 registers
+     - 1 (``clkbuf_leaf_15_clk_core`` BUFx8 LVT to SLVT)
+     - 49.2 (sign-off)
+     - 109.9
+     - +3.5 / +1.0
+
+In both, sign-off's clocks group passed every item, and failed only on the pending port
+skew row, which nothing failed under any more; the row was removed with this step. The
+first trial counted the scan paths from scan_in and to scan_out, which sign-off counts
+only in shift mode (period 10,000 ps, bound 500 ps); its worst register, the latest of the
+whole tree, is no port register in functional mode. Its swaps took 21 ps off the register
+skew and gave hold 2.6 ps, but the step is meant for port skew, so the committed step
+counts the functional port paths alone.

@@ -12,7 +12,8 @@
 # or parasitic. This stage slows cells on short paths (SLVT to LVT to RVT) and
 # speeds cells on long paths (RVT to LVT to SLVT), each swap kept only if the
 # other check through the cell keeps its margin, and reads the same
-# extraction throughout.
+# extraction throughout. Before that it brings the registers on port paths
+# within sign-off's skew bound by swaps on their clock cells (port_skew.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -159,11 +160,26 @@ proc touch_up { side corner margin other_margin } {
   return $swaps
 }
 
+# Bring port registers within sign-off's skew bound first, since the port
+# budgets follow the mean clock arrival that these swaps move
+source $::env(FLOW_SCRIPTS)/port_skew.tcl
+set ::port_skew_slow slow
+set ::port_skew_fast fast
+# The functional constraints (func.sdc) hold the scan enable and scan mode at 0
+set port_registers [port_registers {scan_en scan_mode}]
+set ::summary [concat $::summary [port_skew_lines $port_registers {slow fast} "rerouted, before the touch-up"]]
+set port_swaps [trim_port_skew $port_registers {slow fast} $::env(ECO_PORT_SKEW_MARGIN_PS) $setup_margin $hold_margin]
+if { $port_swaps > 0 } {
+  source $::env(ESTORIL_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 set hold_swaps [touch_up min fast $hold_margin $setup_margin]
 set setup_swaps [touch_up max slow $setup_margin $hold_margin]
-lappend ::summary "touch-up: $hold_swaps threshold swaps for hold, $setup_swaps for setup, no cell moved and no wire changed"
+lappend ::summary "touch-up: $port_swaps threshold swaps of clock cells for port skew, $hold_swaps for hold, $setup_swaps for setup, no cell moved and no wire changed"
 sta::delays_invalid
 set ::summary [concat $::summary [tree_summary "after the touch-up"]]
+set ::summary [concat $::summary [port_skew_lines $port_registers {slow fast} "after the touch-up"]]
 puts [join $::summary \n]
 set out [open $::env(REPORTS_DIR)/5_9_eco_touch.rpt w]
 puts $out [join $::summary \n]
@@ -172,6 +188,6 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format end > $:
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_touch_setup_after.rpt
 
 # Write the database when a cell changed
-if { $hold_swaps + $setup_swaps > 0 } {
+if { $port_swaps + $hold_swaps + $setup_swaps > 0 } {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

@@ -78,7 +78,10 @@ wire from a BUFx24 repeater 30 um away (59.2 ps at the worst tree pin on release
 flow at the head (07c2e95) lists such pins on the routed database at typical and gives
 them a buffer before the ECO's reroute. Its clean run, release-5, passed the own clock
 check (worst tree pin 57.4 ps) but missed sign-off's port skew by 0.4 ps at one register
-(55.9 ps against 55.6 ps at SS), a row in signoff/pending. The base flow is not
+(55.9 ps against 55.6 ps at SS). The touch-up now starts with a port skew step, which
+swaps clock cells in front of a late or early port register to a faster or slower flavour;
+on release-5's database one leaf buffer took that register to 49.2 ps in sign-off, and the
+pending list is empty again (runs/eco_touch_up.rst). The base flow is not
 repeatable from run to run on this machine (the tree stage's detailed placement mirrored
 12,765, 12,767 and 12,769 cells in the last three runs), so each clean run draws its own
 tree and routes. The two control mutants that sign-off's count keeps are killed only by
