@@ -391,3 +391,23 @@ macro is an estimate.
      - 0 router violations, 483,119 um; DRC 0 beyond stock; LVS pass
      - SIGNOFF FAIL (27 pass): port skew 55.9 ps against 55.6 ps at one register; clock slew 45.5 ps; IR VDD 0.87%, VSS 0.91% at 55.4 mW; 37,494 cells, 54.8%; own checks pass (worst tree pin 57.4 ps at typical, 0 of 9,574 over; SLVT 5.82%, RVT 177 cells); its record was not kept in runs/signoff.csv, which holds release-4's
      - eco_touch_up.rst
+   * - port-trial-1
+     - 36a8622 with the scan enable left free, in a scratch copy of release-5's folder
+     - Port skew step counting scan paths too, then touch-up, final report, GDS; ``signoff run --only clocks,slack``
+     - +3.5 (func SS)
+     - 0
+     - +3.6 (func FF)
+     - 0
+     - no wire changed
+     - 6 clock cells to SLVT; port skew 48.8 ps; register skew 88.8 ps (was 109.9); clocks and slack pass apart from the stale pending row
+     - eco_touch_up.rst
+   * - port-trial-2
+     - 36a8622, in a scratch copy of release-5's folder
+     - Port skew step on functional port paths, then touch-up, final report, GDS; ``signoff run --only clocks,slack``
+     - +3.5 (func SS)
+     - 0
+     - +1.0 (func FF)
+     - 0
+     - no wire changed
+     - 1 leaf buffer to SLVT; port skew 49.2 ps (was 55.9); clocks and slack pass apart from the stale pending row, removed in 36a8622
+     - eco_touch_up.rst
