@@ -329,3 +329,21 @@ only in shift mode (period 10,000 ps, bound 500 ps); its worst register, the lat
 whole tree, is no port register in functional mode. Its swaps took 21 ps off the register
 skew and gave hold 2.6 ps, but the step is meant for port skew, so the committed step
 counts the functional port paths alone.
+
+Repeatable tree stage
+---------------------
+
+The clean runs drew different trees because the tree stage's last step, ``optimize_mirroring``
+after the repair and legalization in the same session, flipped a few cells differently
+from run to run. Two runs of that stage (``do-4_1_cts`` at 8 threads) from release-5's
+placed database, rep1 and rep2, agreed in every figure before the mirroring (repair,
+legalization, displacement) and then mirrored 12,768 and 12,769 cells: five hold buffers
+differed in orientation. Run on release-5's written tree database in a fresh session, four
+times at 1 and 8 threads, the same command gave one result each time (1,615 cells, the
+same DEF). The mirroring therefore moved from the tree stage to the start of the global
+route stage (grt_setup.tcl), on the database that the tree stage writes. Two runs of the
+changed tree and global route stages from the same placed database, rep3 and rep4, gave
+identical placements and orientations after both stages (43,795 and 43,881 instances
+compared) and the same global route timing (setup -30.4 ps at one pass-through input
+path, hold -13.9 ps at FF, both repaired by the ECO in the earlier runs). Detailed routing
+and the stages after it were not run twice.

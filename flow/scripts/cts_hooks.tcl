@@ -71,7 +71,10 @@ set ::env(SETUP_SLACK_MARGIN) 20
 set buffers_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper
 detailed_placement
-optimize_mirroring
+# Mirroring waits for the global route stage (grt_setup.tcl): in this session
+# it is not repeatable. Two runs from one placed database mirrored 12,768 and
+# 12,769 cells (five hold buffers flipped differently), while a fresh session
+# on the written database gave one result at 1 and at 8 threads.
 set violations [check_placement -verbose]
 if { $violations != 0 && $violations != "" } {
   error "check_placement found $violations violations after the tree"

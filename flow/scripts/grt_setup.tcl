@@ -11,6 +11,16 @@
 # parasitics) and by the ECO stage on the extracted routed database, whose
 # repair converged in one pass on the second pass's database.
 
+# Mirror cells for wire length, moved here from the tree stage
+# In the tree stage's session, after the multi-threaded repair, the result
+# changed from run to run; in a fresh session on the loaded database it did
+# not (cts_hooks.tcl).
+optimize_mirroring
+set violations [check_placement -verbose]
+if { $violations != 0 && $violations != "" } {
+  error "check_placement found $violations violations after mirroring"
+}
+
 # Keep the setup margin of the tree stage
 set ::env(SETUP_SLACK_MARGIN) 20
 
