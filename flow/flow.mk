@@ -17,6 +17,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/asap7/estoril_rrt/eco
 ECO_HOLD_MARGIN ?= 8
 ECO_SETUP_MARGIN ?= 5
 ECO_CLOCK_SLEW_PS ?= 58
+# Slew and load margin of the ECO's repair, in percent of the limit
+ECO_SLEW_MARGIN ?= 10
 ECO_TOUCH_HOLD_MARGIN ?= 2
 ECO_TOUCH_SETUP_MARGIN ?= 2
 # Port register skew is trimmed to sign-off's bound less this margin, for the
@@ -86,7 +88,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fi
 	$(ORFS) FLOW_VARIANT=eco ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_clock_slew.tcl \
 	  RUN_LOG_NAME_STEM=5_9_clock run
 	@test -f $(ECO_RESULTS)/5_9_clock_pins.txt || { echo "eco: no clock slew list written"; exit 1; }
-	$(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl \
+	$(ORFS) FLOW_VARIANT=eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_9_eco run
 	@test -f $@ || { echo "eco: no $@ written"; exit 1; }
 

@@ -140,12 +140,15 @@ if { [eco_misses] == 0 && [dict size $clock_loads] == 0 } {
   set clock_buffers [buffer_clock_loads $clock_loads]
   lappend ::summary "ECO: $clock_buffers clock buffers for [llength [concat {*}[dict values $clock_loads]]] clock pins over the typical slew bound"
   puts [lindex $::summary end]
-  repair_design -slew_margin 0 -cap_margin 0
+  # Slew is repaired with a margin, since the full reroute below moves it:
+  # on release-6 a 104-pin net (driver wire14860, a BUFx8) ended at 322 ps at
+  # SS and 341 ps at FF against the kit's 320 ps after the reroute.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations 400 -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations 400 -verbose
 
   # Repair the slew and load that hold buffers and resizing left
-  repair_design -slew_margin 0 -cap_margin 0
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
   # Legalize the new and resized cells around the others
   set changed 0

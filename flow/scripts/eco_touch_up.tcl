@@ -174,9 +174,89 @@ if { $port_swaps > 0 } {
   set_propagated_clock [all_clocks]
 }
 
+# Hold endpoints that the data path swaps leave under the margin
+# On release-6 the ECO's reroute left u_pass_through.data_stage3[505] at
+# -13.4 ps at FF, and with every cell of its path (launching flop, two place
+# buffers and a hold buffer) at RVT it stayed at -0.5 ps. Such an endpoint
+# gains from an earlier capture clock. This step tries a faster flavour on
+# each clock cell that only the capturing register sees, and keeps the swap
+# that helps the endpoint most, provided the design's hold and setup WNS get
+# no worse than their margins (or than before) and no port register leaves
+# its skew bound. A later launch clock would serve too, but a slower flavour
+# raises the clock slew that sign-off holds to 60 ps at typical, a corner
+# that this session does not load.
+proc clock_hold_touch_up { margin setup_margin registers skew_margin } {
+  set swaps 0
+  set tried [dict create]
+  for { set round 1 } { $round <= 20 } { incr round } {
+    sta::delays_invalid
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $margin]
+    puts "clock touch-up round $round: [llength $ends] hold endpoints under $margin ps"
+    if { [llength $ends] == 0 } {
+      break
+    }
+    set path_end [lindex $ends 0]
+    set end_pin [get_full_name [$path_end pin]]
+    set capture [[sta::sta_to_db_inst [[$path_end pin] instance]] getName]
+    set start [get_property $path_end startpoint]
+    set launch_cells {}
+    if { ![$start is_top_level_port] } {
+      set launch_cells [clock_path_cells [[sta::sta_to_db_inst [$start instance]] getName]]
+    }
+    set capture_cells [clock_path_cells $capture]
+    set candidates {}
+    foreach cell $capture_cells {
+      if { $cell ni $launch_cells } {
+        lappend candidates [list $cell faster]
+      }
+    }
+    set before [get_property [get_pins $end_pin] slack_min]
+    lassign [design_slack] setup_before hold_before
+    set skew_before [expr { max(0.0, [lindex [port_skew_items $registers {slow fast} $skew_margin] 0 0]) }]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate cell_name direction
+      if { [dict exists $tried $cell_name,$direction] } {
+        continue
+      }
+      dict set tried $cell_name,$direction 1
+      set inst [$::block findInst $cell_name]
+      set old [[$inst getMaster] getName]
+      set new [flavour_master $old $direction]
+      if { $new eq "" } {
+        continue
+      }
+      replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$new] 0]
+      set after [get_property [get_pins $end_pin] slack_min]
+      lassign [design_slack] setup hold
+      set skew [lindex [port_skew_items $registers {slow fast} $skew_margin] 0 0]
+      replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$old] 0]
+      if { $after <= $before || $setup < min($setup_margin, $setup_before)
+           || $hold < min($margin, $hold_before) || $skew > $skew_before } {
+        continue
+      }
+      if { $best eq "" || $after > [lindex $best 0] } {
+        set best [list $after $cell_name $old $new $setup $hold]
+      }
+    }
+    if { $best eq "" } {
+      puts "clock touch-up: no clock cell swap helps $end_pin ([format %.2f $before] ps)"
+      break
+    }
+    lassign $best after cell_name old new setup hold
+    replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$new] 0]
+    puts [format "  %s %s -> %s, %s %.2f -> %.2f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $cell_name $old $new $end_pin $before $after $setup $hold]
+    incr swaps
+  }
+  return $swaps
+}
+
 set hold_swaps [touch_up min fast $hold_margin $setup_margin]
 set setup_swaps [touch_up max slow $setup_margin $hold_margin]
-lappend ::summary "touch-up: $port_swaps threshold swaps of clock cells for port skew, $hold_swaps for hold, $setup_swaps for setup, no cell moved and no wire changed"
+set clock_swaps [clock_hold_touch_up $hold_margin $setup_margin $port_registers $::env(ECO_PORT_SKEW_MARGIN_PS)]
+lappend ::summary "touch-up: $port_swaps threshold swaps of clock cells for port skew, $hold_swaps for hold, $setup_swaps for setup, $clock_swaps of clock cells for hold, no cell moved and no wire changed"
 sta::delays_invalid
 set ::summary [concat $::summary [tree_summary "after the touch-up"]]
 set ::summary [concat $::summary [port_skew_lines $port_registers {slow fast} "after the touch-up"]]
@@ -188,6 +268,6 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format end > $:
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_touch_setup_after.rpt
 
 # Write the database when a cell changed
-if { $port_swaps + $hold_swaps + $setup_swaps > 0 } {
+if { $port_swaps + $hold_swaps + $setup_swaps + $clock_swaps > 0 } {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

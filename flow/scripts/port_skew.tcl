@@ -131,9 +131,11 @@ proc design_slack { } {
 
 # Swap clock cells until every port register lies within its clock's limit
 # less margin ps of the mean, at each corner. A late register gets faster
-# cells on its clock path, an early one slower cells. Of the cells on that
-# path, the swap that lowers the worst excess most is kept, provided setup and
-# hold keep their margins (or get no worse).
+# cells on its clock path. Of the cells on that path, the swap that lowers the
+# worst excess most is kept, provided setup and hold keep their margins (or
+# get no worse). An early register is left as it is: a slower flavour would
+# raise the clock slew, which sign-off holds to 60 ps at typical, a corner
+# that the touch-up's session does not load.
 proc trim_port_skew { registers corners margin setup_margin hold_margin } {
   set swaps 0
   set tried [dict create]
@@ -146,8 +148,12 @@ proc trim_port_skew { registers corners margin setup_margin hold_margin } {
     if { $excess <= 0 } {
       break
     }
+    if { $offset < 0 } {
+      puts "port skew: $name is early, and no clock cell is slowed"
+      break
+    }
     lassign [design_slack] setup_before hold_before
-    set direction [expr { $offset > 0 ? "faster" : "slower" }]
+    set direction faster
     set best ""
     foreach cell_name [clock_path_cells $name] {
       if { [dict exists $tried $cell_name,$direction] } {
