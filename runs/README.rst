@@ -411,3 +411,53 @@ macro is an estimate.
      - no wire changed
      - 1 leaf buffer to SLVT; port skew 49.2 ps (was 55.9); clocks and slack pass apart from the stale pending row, removed in 36a8622
      - eco_touch_up.rst
+   * - release-6
+     - clean clone of d1221ac, brought to 36a8622 during the base detailed route
+     - ``make signoff SIGNOFF_CORES=8``: flow, ECO, touch-up with the port skew step, GDS, recorded sign-off, sustained IR, own checks, hand-off views
+     - +4.834 (func SS), +228.1 (func FF); -33.8 before the ECO
+     - 0
+     - -0.513 (func FF), +13.2 (func SS)
+     - 0
+     - 0 router violations, 484,031 um; DRC 0 beyond stock; LVS pass
+     - SIGNOFF FAIL (26 pass): hold -0.5 ps at one pass-through endpoint; slew 322 ps (SS), 341 ps (FF) against 320 ps on one 104-pin net; port skew 32.7 ps; clock slew 43.6 ps; IR VDD 0.85%, VSS 0.88% at 55.4 mW, sustained 0.77% and 0.70% at 47.9 mW; own checks pass (worst tree pin 55.0 ps); its record not kept in runs/signoff.csv
+     - eco_touch_up.rst
+   * - hold-trial-1
+     - 0cfe9c8 with launch-side slowing as well, in a scratch copy of release-6's folder
+     - Touch-up onwards on release-6's touched database; ``signoff run --only clocks,slack,electrical``
+     - +5.3 (func SS)
+     - 0
+     - +2.4 (func FF)
+     - 0
+     - no wire changed
+     - one launch-side leaf buffer to RVT; slack and clocks pass; slew miss of release-6 unchanged
+     - eco_touch_up.rst
+   * - hold-trial-2
+     - 0cfe9c8, in a scratch copy of release-6's folder
+     - Touch-up onwards on release-6's touched database; ``signoff run --only clocks,slack``
+     - +4.8 (func SS)
+     - 0
+     - +2.4 (func FF)
+     - 0
+     - no wire changed
+     - one capture-side leaf buffer to SLVT; slack and clocks pass; port skew 36.4 ps
+     - eco_touch_up.rst
+   * - rep1, rep2
+     - 580a9d3, in a scratch copy of release-5's folder
+     - Tree stage twice from release-5's placed database (8 threads)
+     - +28.4 (tree)
+     - 0
+     - +4.2 (tree, FF)
+     -
+     -
+     - identical up to legalization; mirrored 12,768 and 12,769 cells (five hold buffers flipped differently)
+     - eco_touch_up.rst
+   * - rep3, rep4
+     - 1183b64, in a scratch copy of release-5's folder
+     - Tree and global route stages twice, mirroring moved to global route (8 threads)
+     - -30.4 (global route)
+     - -30.4
+     - -13.9 (global route, FF)
+     - 0
+     -
+     - identical placements and orientations after both stages
+     - eco_touch_up.rst

@@ -283,8 +283,9 @@ left out, each at the midpoint of its early and late latency, by the helper that
 constraints source), and the registers that launch to an output or capture from an input
 with the scan enable and scan mode held at 0, as the functional constraints hold them.
 While a register lies more than the bound less 5 ps from the mean (5% of the period, or
-30 ps if more), it tries a faster flavour (a slower one for an early register) on each
-clock cell from the register back to the port, keeps the swap that lowers the worst excess
+30 ps if more), it tries a faster flavour on each clock cell from the register back to
+the port (at 36a8622 a slower one for an early register as well; since 0cfe9c8 an early
+register is left as it is, see release-6 below), keeps the swap that lowers the worst excess
 most if the design's setup and hold WNS keep their 2 ps margins (or get no worse), and
 measures again. The constraints are then read again, since the port budgets follow the
 mean, before the hold and setup swaps. The port register list of the session, 1,836, is
@@ -347,3 +348,92 @@ identical placements and orientations after both stages (43,795 and 43,881 insta
 compared) and the same global route timing (setup -30.4 ps at one pass-through input
 path, hold -13.9 ps at FF, both repaired by the ECO in the earlier runs). Detailed routing
 and the stages after it were not run twice.
+
+release-6: clean clone with the port skew step
+----------------------------------------------
+
+release-6 is ``make signoff SIGNOFF_CORES=8`` in a clean clone of d1221ac with an empty
+build folder, brought to 36a8622 (the port skew step, the pending list emptied) by ``git
+pull`` during the base detailed route, before the ECO started. The commits between change
+only the ECO's touch-up, its make rule, documents and the pending list.
+
+Its tree stage mirrored 12,769 cells, and global route ended at -30.4 ps of setup on one
+pass-through input path (``pt_in[367]`` to ``data_stage1[367]`` through seven hold buffers
+strung along the wire) and -13.9 ps of hold at FF; detailed route at -33.8 ps on that
+path and -26.6 ps of hold at FF. The clock slew list was empty, so the ECO added no clock
+buffer; it changed 1,141 cells (1,137 hold buffers) and routed every signal net again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's report)
+     - Setup WNS, SS (ps)
+     - Hold WNS, FF (ps)
+   * - Detailed route, before the ECO
+     - -33.8
+     - -26.6
+   * - ECO, after its reroute
+     - -6.2
+     - -13.4
+   * - Touch-up (no port skew swap; 7 hold swaps, 2 setup swaps)
+     - +3.8
+     - -0.5
+
+The port skew step had nothing to do (32.7 ps at SS). One hold endpoint,
+``u_pass_through.data_stage3[505]``, stayed at -0.5 ps with every cell of its path at RVT
+(the launching flop, two placement buffers and a hold buffer). Sign-off agreed, and found a
+slew miss that no flow report had shown::
+
+    fail hold/func/FF: -0.000513 ns, u_pass_through.data_stage2[505]$_DFF_P_/QN to u_pass_through.data_stage3[505]$_DFF_P_/D; 1 of 15337 endpoints
+    fail slew/func/SS: 9 pins over; worst _35629_/A 0.322 ns (at most 0.32)
+    fail slew/func/FF: 27 pins over; worst _35629_/A 0.3406 ns (at most 0.32)
+    SIGNOFF FAIL estoril_rrt (not signed off): 26 passed; failed: slack, electrical
+
+The slew pins are loads of one net of 104 pins (``net14853``, driven by ``wire14860``, a
+BUFx8 that the touch-up had moved to SLVT for setup). Timed on sign-off's FF extraction,
+that pin read 343.5 ps with the driver at LVT and 340.6 ps at SLVT, and 327.4 ps even with
+a BUFx16f, so the miss comes from the net's load after the ECO's full reroute, which its
+repair at a margin of 0 could not foresee. The rest passed: setup +4.8 ps, port skew
+32.7 ps, clock slew 43.6 ps at register pins, IR 0.85% (VDD) and 0.88% (VSS) at 55.4 mW,
+sustained 0.77% and 0.70% at 47.9 mW, 484,031 um of wire. The own checks passed (clock
+check worst 55.0 ps at typical; 37,440 instances, SLVT 5.82%, RVT 7), and the hand-off
+views were written and passed ``handoff-check``.
+
+Two changes follow (0cfe9c8). The ECO repairs slew and load with a margin of 10% of the
+limit, before and after its timing repair, as the base flow does at 20% up to global
+route. The touch-up ends with a clock step for hold endpoints that the data swaps leave
+under the margin: it tries a faster flavour on each clock cell that only the capturing
+register sees, and keeps the swap that helps the endpoint most if the design's hold and
+setup WNS keep their margins (or get no worse) and no port register leaves its bound.
+Clock cells are only made faster, in this step and in the port skew step, since a slower
+flavour raises clock slew, which sign-off bounds at typical, a corner that the touch-up
+does not load. Run on release-6's touched database (a scratch copy of its folder, touch-up
+onwards) and judged by ``signoff run --only clocks,slack`` with its own --out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock step
+     - Hold, FF (ps)
+     - Setup, SS (ps)
+     - Clock slew, typical (ps)
+   * - release-6
+     -
+     - -0.5
+     - +4.8
+     - 43.6
+   * - hold-trial-1: capture side faster, launch side slower
+     - ``clkbuf_4_6__f_clk_core_regs`` BUFx8 LVT to RVT (launch side), -0.51 to +2.46 ps
+     - +2.4
+     - +5.3
+     - passed (clocks group)
+   * - hold-trial-2: capture side faster only, as committed
+     - ``column_clock_east_leaf_10`` BUFx8 LVT to SLVT (capture side), -0.51 to +2.41 ps
+     - +2.4
+     - +4.8
+     - 43.6
+
+Both passed sign-off's slack and clocks groups (apart from the pending row that those
+scratch clones still held); the slew miss stays on that database, since its ECO was not
+run again.
