@@ -260,6 +260,10 @@ lappend ::summary "touch-up: $port_swaps threshold swaps of clock cells for port
 sta::delays_invalid
 set ::summary [concat $::summary [tree_summary "after the touch-up"]]
 set ::summary [concat $::summary [port_skew_lines $port_registers {slow fast} "after the touch-up"]]
+# Pin slew against the Liberty and constraint limits, at both corners, which
+# the flow's reports did not show before release-6's sign-off failed on it
+lappend ::summary [format "after the touch-up: %d pins over their slew limit, worst slew slack %.1f ps" \
+  [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
 puts [join $::summary \n]
 set out [open $::env(REPORTS_DIR)/5_9_eco_touch.rpt w]
 puts $out [join $::summary \n]
