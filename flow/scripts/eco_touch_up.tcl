@@ -256,7 +256,92 @@ proc clock_hold_touch_up { margin setup_margin registers skew_margin } {
 set hold_swaps [touch_up min fast $hold_margin $setup_margin]
 set setup_swaps [touch_up max slow $setup_margin $hold_margin]
 set clock_swaps [clock_hold_touch_up $hold_margin $setup_margin $port_registers $::env(ECO_PORT_SKEW_MARGIN_PS)]
-lappend ::summary "touch-up: $port_swaps threshold swaps of clock cells for port skew, $hold_swaps for hold, $setup_swaps for setup, $clock_swaps of clock cells for hold, no cell moved and no wire changed"
+
+# Nets over their slew limit after the reroute
+# On release-7 the ECO's repair split a 104-pin net, whose slew then read 326
+# ps at FF after the reroute against the kit's 320 ps (a margin of 10% in the
+# ECO's repair did not prevent it). A faster driver and
+# loads of lower input capacitance (RVT, 4.5% less than LVT on AND3x1's A) pull
+# the slew down without a new wire. Loads are slowed only while their setup
+# slack keeps its margin.
+proc slew_nets { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+proc net_slew { net } {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc slew_touch_up { limit setup_margin hold_margin } {
+  set swaps 0
+  foreach net_name [slew_nets] {
+    set net [$::block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set candidates {}
+    if { $driver ne "" } {
+      lappend candidates [list $driver faster]
+    }
+    foreach inst $loads {
+      lappend candidates [list $inst slower]
+    }
+    set slew [net_slew $net]
+    puts [format "slew touch-up: %s at %.1f ps" $net_name $slew]
+    foreach candidate $candidates {
+      if { $slew <= $limit } {
+        break
+      }
+      lassign $candidate inst direction
+      set name [$inst getName]
+      set old [[$inst getMaster] getName]
+      set new [flavour_master $old $direction]
+      if { $new eq "" } {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+      set after [net_slew $net]
+      if { $after >= $slew || [cell_slack $inst max] < $setup_margin || [cell_slack $inst min] < $hold_margin } {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+        continue
+      }
+      puts [format "  %s %s -> %s, %.1f -> %.1f ps" $name $old $new $slew $after]
+      set slew $after
+      incr swaps
+    }
+  }
+  return $swaps
+}
+# The kit's Liberty limit is 320 ps on every input pin; the step stops 2 ps
+# under it
+set slew_swaps [slew_touch_up 318 $setup_margin $hold_margin]
+lappend ::summary "touch-up: $port_swaps threshold swaps of clock cells for port skew, $hold_swaps for hold, $setup_swaps for setup, $clock_swaps of clock cells for hold, $slew_swaps for slew, no cell moved and no wire changed"
 sta::delays_invalid
 set ::summary [concat $::summary [tree_summary "after the touch-up"]]
 set ::summary [concat $::summary [port_skew_lines $port_registers {slow fast} "after the touch-up"]]
@@ -272,6 +357,6 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format end > $:
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_9_touch_setup_after.rpt
 
 # Write the database when a cell changed
-if { $port_swaps + $hold_swaps + $setup_swaps + $clock_swaps > 0 } {
+if { $port_swaps + $hold_swaps + $setup_swaps + $clock_swaps + $slew_swaps > 0 } {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
