@@ -118,21 +118,21 @@ must land on them and connect every one.
 The IR drop budget of the block is at most 3% per rail at 1.25 times the virus power,
 which sign-off checks as 2.4% at the virus power. It is counted from the feed points to the
 cells, and the drop in your grid, bumps and package adds to it. The table gives sign-off's
-figures on the final database of release 1.1 (README, Release 1.1). They are estimates,
+figures on the final database of release 1.2 (README, Release 1.2). They are estimates,
 because the memory views are typical only and carry the specification's fixed power.
 
 =========  ========  ===========  ==========================  ==========================
 Workload   Power     Macro power  Worst drop, VDD             Worst drop, VSS
 =========  ========  ===========  ==========================  ==========================
-virus      55.3 mW   28.0 mW      6.12 mV (0.87%)             6.22 mV (0.89%)
-sustained  47.9 mW   28.1 mW      5.37 mV (0.77%)             4.93 mV (0.70%)
+virus      55.4 mW   28.0 mW      5.97 mV (0.85%)             6.14 mV (0.88%)
+sustained  47.9 mW   28.1 mW      5.42 mV (0.77%)             4.91 mV (0.70%)
 =========  ========  ===========  ==========================  ==========================
 
 At the virus power the block draws 79 mA from 0.7 V. The current divides unevenly over the
-bumps: 7.1 to 12.5 mA per VDD bump and 9.0 to 17.5 mA per VSS bump, the most at the VSS
+bumps: 7.1 to 12.5 mA per VDD bump and 9.1 to 17.6 mA per VSS bump, the most at the VSS
 bump at (31.49, 83.025) um, next to the west pass-through column. At 1.25 times the virus
 power the worst bump carries about 22 mA. Under the sustained workload the bumps carry 5.9
-to 13.3 mA. The figures per bump are in runs/ir/summary.txt.
+to 13.4 mA. The figures per bump are in runs/ir/summary.txt (release-7).
 
 
 Clocks and timing
@@ -252,13 +252,15 @@ Caveats
   Sign-off extracts each corner itself.
 * The GDS holds ``fakeram_256x128`` and ``fakeregfile_128x64`` as empty cells, because the
   kit has no layout for them.
-* Sign-off passes on release 1.1 (release-4, flow of c9459e3), but the block is not
-  signed off: the project's own clock check finds two clock gate inputs of counter 0 at
-  60.2 ps at typical (README, Release 1.1). Timing at the ports meets its budgets, with
-  +4.6 ps of hold at FF on ``s_req_tdata`` inputs into the request buffer as the least.
-* The views were written from the release-4 database. Its netlist holds one RVT cell, a
-  hold buffer that the touch-up slowed. All IR and power figures rest on the memories'
-  fixed 2.0 mW and typical-only views.
+* Sign-off passes on release 1.2 (release-7, flow of d54e796), and so do the project's
+  own checks (README, Release 1.2). Timing at the ports meets its budgets, with +26.0 ps
+  of output hold at FF (``scan_out[9]``) and +121.5 ps of output setup at SS
+  (``pt_out[239]``) as the least on outputs; the least setup and hold inside are +6.0 ps
+  (``pt_in[367]`` into pass-through stage 1) and +4.7 ps at FF.
+* The views were written from the release-7 database. Its netlist holds 30 RVT cells
+  (hold buffers slowed and loads of one 104-pin net given a lower input capacitance by
+  the touch-up). All IR and power figures rest on the memories' fixed 2.0 mW and
+  typical-only views.
 * Not checked: antenna rules (the kit has none), the memories' layout (empty cells in the
   GDS), a timing model of the shift mode, and the block inside a chip's grid, bumps and
   package.

@@ -665,6 +665,15 @@ timing ECO reads the routed tree at typical once more. The pins of a net that ar
 ps get a BUFx12 of their own, halfway between the net's driver and their centre, before the
 ECO routes again.
 
+Registers on port paths must arrive within 5% of the period (55.6 ps for ``clk_core``) of
+the mean arrival of all registers, at every corner. Such a buffer on a trunk net makes
+half of the tree later (release-5: 33 ps at SS), so the ECO's touch-up measures port skew
+as sign-off counts it and gives the clock cells in front of a late port register a faster
+flavour until it lies 5 ps inside the bound. It also speeds a clock cell seen only by the
+capturing register of a hold endpoint that its data path cannot mend. It never slows a
+clock cell, since that raises the clock slew at typical, a corner that the touch-up does
+not load. The flavours share one layout, so neither step changes a wire.
+
 RAM clock lead
 ~~~~~~~~~~~~~~
 

@@ -461,3 +461,33 @@ macro is an estimate.
      -
      - identical placements and orientations after both stages
      - eco_touch_up.rst
+   * - release-7a
+     - clean clone of 1183b64, brought to 0cfe9c8 before the ECO and to 5f469ee before the touch-up
+     - ``make signoff SIGNOFF_CORES=8``: flow with the mirroring in global route, ECO with a 10% slew margin, touch-up, GDS, recorded sign-off; stopped in the sustained IR run
+     - +6.032 (func SS), +226.9 (func FF); -33.8 before the ECO
+     - 0
+     - +4.745 (func FF), +14.2 (func SS)
+     - 0
+     - 0 router violations, 483,922 um; DRC 0 beyond stock; LVS pass
+     - SIGNOFF FAIL (27 pass): slew 326.3 ps at FF on 15 pins of one net (limit 320 ps), as the touch-up's new report line had read; placement equal to release-5's and -6's, global route database equal to rep3's
+     - eco_touch_up.rst
+   * - slew-trial
+     - d54e796, in a scratch copy of release-6's folder holding release-7a's ECO results
+     - Touch-up with the slew step on release-7a's touched database, final report, GDS
+     - +5.6 (func SS)
+     - 0
+     - +4.7 (func FF)
+     - 0
+     - no wire changed
+     - driver to SLVT and 32 loads to lower-capacitance flavours: net14853 326.3 to 318.0 ps at FF, 0 pins over
+     - eco_touch_up.rst
+   * - release-7
+     - release-7a's folder, ``make signoff`` again at d54e796 (touch-up onwards)
+     - ``make signoff SIGNOFF_CORES=8``: touch-up with the slew step, GDS, recorded sign-off, sustained IR, own checks, hand-off views
+     - +6.032 (func SS), +226.9 (func FF)
+     - 0
+     - +4.745 (func FF), +14.2 (func SS), +13.3 (typical)
+     - 0
+     - 0 router violations, 483,922 um; DRC 0 beyond stock; LVS pass
+     - SIGNOFF PASS (28 pass), nothing pending; pin slew 0.318 ns at FF; clock slew 43.0 ps; port skew 32.1 ps; IR VDD 0.85%, VSS 0.88% at 55.4 mW, sustained 0.77% and 0.70% at 47.9 mW; own checks pass (worst tree pin 54.7 ps, 0 of 9,570 over; SLVT 5.82%, RVT 30); handoff-check passes; make signoff PASS; runs/signoff.csv
+     - eco_touch_up.rst

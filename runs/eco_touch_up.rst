@@ -437,3 +437,77 @@ onwards) and judged by ``signoff run --only clocks,slack`` with its own --out:
 Both passed sign-off's slack and clocks groups (apart from the pending row that those
 scratch clones still held); the slew miss stays on that database, since its ECO was not
 run again.
+
+release-7: clean clone with a repeatable tree stage
+---------------------------------------------------
+
+release-7 is ``make signoff SIGNOFF_CORES=8`` in a clean clone of 1183b64 (the mirroring
+moved to global route) with an empty build folder. It was brought to 0cfe9c8 (the ECO's
+slew margin and the clock hold step) during the base detailed route, before the ECO, and
+to 5f469ee (the touch-up's slew report) during the ECO, before the touch-up. Its placement
+equals release-5's and release-6's (every instance at the same place and orientation after
+detailed placement), and its global route database equals rep3's, which started from
+release-5's placed database: the stages up to global route now repeat from run to run.
+Detailed route gave the same figures as release-6's (setup -33.8 ps, hold -26.6 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's report)
+     - Setup WNS, SS (ps)
+     - Hold WNS, FF (ps)
+   * - Global route
+     - -30.4
+     - -13.9
+   * - Detailed route, before the ECO
+     - -33.8
+     - -26.6
+   * - ECO, after its reroute (1,141 cells, no clock buffer)
+     - -4.3
+     - +4.7
+   * - Touch-up (2 swaps for setup; no port skew, hold or clock swap)
+     - +5.6
+     - +4.7
+
+The touch-up's new report line read ``15 pins over their slew limit, worst slew slack
+-6.3 ps``, and sign-off agreed to the picosecond::
+
+    fail slew/func/FF: 15 pins over; worst _35629_/A 0.3263 ns (at most 0.32)
+    SIGNOFF FAIL estoril_rrt (not signed off): 27 passed; failed: electrical
+
+Everything else passed: setup +6.0 ps (``pt_in[367]`` into pass-through stage 1), hold
++4.7 ps at FF (``data_stage2[505]`` to ``data_stage3[505]``, the endpoint that missed on
+release-6), port skew 32.1 ps, clock slew 43.0 ps, IR 0.85% (VDD) and 0.88% (VSS) at
+55.4 mW, 483,922 um of wire. The pins are loads of the same 104-pin net as on release-6.
+The ECO's repair with a margin of 10% had split it once (``load_slew14860``, a BUFx8,
+drives 97 of them), as the repair at a margin of 0 had on release-6, and after the reroute
+it read 326.3 ps at FF.
+
+The touch-up therefore gained a slew step (d54e796): for each net over the limit after the
+reroute, a faster flavour for its driver, then its loads one by one to the flavour of lower
+input capacitance (RVT has 4.5% less than LVT on the A pin of AND3x1), each kept only if
+the net's slew falls and the cell keeps its setup and hold margins, until the net is 2 ps
+under the kit's 320 ps. Tried on release-7's touched database (a scratch copy of its
+folder, touch-up onwards): the driver to SLVT took 3.0 ps, and 32 loads (5 NAND2, 26 AND3,
+1 AND2) the rest, from 326.3 to 318.0 ps, with setup (+5.6 ps) and hold (+4.7 ps)
+unchanged. ``make signoff`` then ran again in release-7's folder at d54e796, which redid
+the touch-up on its own output and everything after it.
+
+The second pass (release-7) did exactly what the trial had done: 33 swaps for slew and no
+other, ``0 pins over their slew limit, worst slew slack 2.0 ps``. Sign-off then passed every
+group, recorded with ``--record``::
+
+    setup/func/SS | 0.006032 ns (at least 0), pt_in[367] to u_pass_through.data_stage1[367]$_DFF_P_/D
+    hold/func/FF  | 0.004745 ns (at least 0), u_pass_through.data_stage2[505]$_DFF_P_/QN to u_pass_through.data_stage3[505]$_DFF_P_/D
+    slew/func/FF  | 0 pins over; worst _35629_/A 0.318 ns (at most 0.32)
+    slew/func/TT  | 43.022 ps (at most 60), gen_lane[8].u_lane.payload[30]$_DFF_P_/CLK; 0 of 6786 pins over
+    port_skew/func/SS/clk_core | 0.032097 ns (at most 0.05555), 0 of 1834 port registers over
+    drop/VDD | 0.85357 % (at most 2.4), drop/VSS | 0.87757 % (at most 2.4), 55.37 mW
+    SIGNOFF PASS estoril_rrt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sustained workload read 47.92 mW, VDD 0.77% and VSS 0.70%. The own checks passed, the
+clock check with 0 of 9,570 tree pins over 60 ps at typical (worst 54.7 ps at the snapshot
+gate input of counter 0) and a RAM clock lead of 62.4 ps at FF; the netlist holds 5.82%
+SLVT and 30 RVT cells. The hand-off views were written and ``handoff-check`` passed, and
+``make signoff`` ended with PASS. This is Release 1.2 in the README. A single
+uninterrupted run of the head was not made.

@@ -1,8 +1,8 @@
 Static IR drop maps
 ===================
 
-The maps, summary.txt and hot_spots.txt in this folder come from release 1.0 (release-3,
-clean checkout of 0a2a45c). ``make signoff`` ran the virus workload's power and ir groups
+The maps, summary.txt and hot_spots.txt in this folder come from release 1.2 (release-7,
+final database of d54e796). ``make signoff`` ran the virus workload's power and ir groups
 in its recorded sign-off run and the sustained workload's with
 signoff/estoril_rrt_sustained.toml on the same database, and ``make ir-maps`` drew the
 maps from the two runs' ir/VDD.voltage.csv and ir/VSS.voltage.csv. The two configurations
@@ -38,6 +38,16 @@ so every figure here is an estimate.
      - 47.90 mW
      - 5.38 mV (0.769%)
      - 4.92 mV (0.704%)
+   * - release-7 (d54e796), grid as release-3
+     - virus
+     - 55.37 mW
+     - 5.97 mV (0.854%)
+     - 6.14 mV (0.878%)
+   * - release-7 (d54e796), grid as release-3
+     - sustained
+     - 47.92 mW
+     - 5.42 mV (0.774%)
+     - 4.91 mV (0.701%)
 
 On release-3 the worst pins are hold buffers, on VDD in the channel between lanes 0 and 1
 (25.2, 102.3) and on VSS at the west pass-through column (3.8, 48.1), next to the VSS bump
@@ -46,8 +56,12 @@ between the register files, the worst places on release-2, no longer lead. The g
 what-if on release-2's database had put the new grid at 5.95 mV and 6.00 mV, and release-3
 read 6.41 mV and 6.30 mV on its own, slightly different, placement and power.
 
+On release-7 the worst VDD pin is a decap filler in the channel between lanes 0 and 1
+(28.6, 98.0), where 98% of the 0.72 mW within 8 um is the pass-through bus, and the worst
+VSS pin a hold buffer in the same channel (25.2, 102.1); hot_spots.txt lists the next ones.
+
 The rest of this record is the analysis of release-2 that chose the added straps. Its maps
-were replaced by release-3's.
+were replaced by release-3's, and those by release-7's.
 
 Release-2: drop and power
 -------------------------

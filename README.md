@@ -8,87 +8,92 @@ header a cycle at 900 MHz, keeps a two-entry duplicate cache of executed atomics
 carries a 576-bit pass-through bus with a fixed latency of three cycles, and is configured
 over a 16-bit register ring. It is one flat block in ASAP7 with 14 SRAM macros.
 
-![Routed layout of release-4 after its ECO and touch-up: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
+![Routed layout of release-7 after its ECO and touch-up: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
 
-The design is **not signed off**. Release 1.1 is release-4 (flow of c9459e3): `make signoff`
+The design is **signed off**. Release 1.2 is release-7 (flow of d54e796): `make signoff`
 in a clean clone with an empty build folder gave **SIGNOFF PASS** with 28 groups passing and
-nothing pending, recorded in runs/signoff.csv. Its own clock check, which holds every tree
-pin to the 60 ps that sign-off applies to register pins, found two clock gate inputs at
-60.2 ps, so `make signoff` ended with FAIL. The clone was brought forward before its ECO ran
-(runs/eco_touch_up.rst). The flow at the head adds buffers for such pins before the ECO's
-reroute. Its clean run (release-5) passed slack and the own clock check (0 of 9,574 tree
-pins over, worst 57.4 ps), and failed sign-off only on port skew, by 0.4 ps at one
-register.
+nothing pending, recorded in runs/signoff.csv, and its own checks and the hand-off check
+passed (`make signoff: PASS`). The clone was brought forward during the run, before each
+changed stage ran, and `make signoff` ran a second time from the touch-up on
+(Release 1.2 below, runs/eco_touch_up.rst).
 
 ## Targets and results
 
-Figures come from the release run (release-4, c9459e3) unless the row names another run (runs/README.rst).
+Figures come from the release run (release-7, d54e796) unless the row names another run (runs/README.rst).
 Macro timing and power rest on the kit's typical-only RAM and register-file models, so
 those figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Header rate | at least 900 per us | 900.09 per us | release-4, c9459e3 |
-| Match latency | at most 7 cycles | 7 cycles | release-4, c9459e3 |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +9.9 ps (``pt_in[343]`` into pass-through stage 1); +236.1 ps at FF; +5.6 ps after routing, before the ECO (flow) | release-4, c9459e3 |
-| Hold, both modes | slack >= 0 | +4.6 ps at FF (``s_req_tdata[105]`` into the request buffer), +8.2 ps at SS, +13.2 ps at typical | release-4, c9459e3 |
-| Shift mode | setup, hold, recovery, removal >= 0 | setup +273.7 ps at SS; hold as in func | release-4, c9459e3 |
-| RAM clock lead at FF | at least 50 ps | 68.9 ps (own check), 58.8 ps (flow, after the ECO); worst macro-input hold +19.1 ps | release-4, c9459e3 |
-| Clock-pin slew at typical | at most 60 ps | 49.5 ps at the register pins, 0 of 6,786 over (sign-off); own check of all 9,570 tree pins: 2 over, 60.2 ps at the count and snapshot gate inputs of counter 0; 64.5 ps at SS | release-4, c9459e3 |
-| Skew and insertion | reported per corner | register skew 98.2 ps at SS, 62.6 ps at FF, 72.2 ps at typical; mean insertion 363.9, 220.5 and 272.8 ps (release-3: skew 89.2, 67.9 and 74.4 ps) | release-4, c9459e3 |
-| Port skew | within 5% of the period | 41.8 ps at SS (limit 55.6 ps), 0 of 1,834 port registers over; release-5 (07c2e95): 55.9 ps, 1 over | release-4, c9459e3 |
-| Pin slew and load | 0.32 ns, 23 fF | worst 0.307 ns at SS, worst load 17.0 fF at FF, 0 pins over | release-4, c9459e3 |
-| Routing | no overflow, no violation | 0 router violations, 0 opens and shorts, 480,650 um of wire | release-4, c9459e3 |
-| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-4, c9459e3 |
-| Static IR drop | at most 2.4% per rail at virus power | virus: VDD 0.87%, VSS 0.89% at 55.3 mW (28.0 mW macros); sustained: VDD 0.77%, VSS 0.70% at 47.9 mW; maps of release-3 in runs/ir/ | release-4, c9459e3 |
-| Outline | die at most 43,668 um2 at RTL freeze | 262.98 x 166.05 um (43,667.8 um2), core 258.66 x 161.73 um, 54.8% utilization routed | release-4, c9459e3 |
-| Size | at most 54,000 cells | 26,564 cells after synthesis (sign-off counts 25,224 without buffers and ties), ``SLOTS`` = 10, 14 macros; 37,410 placed | release-4, c9459e3 |
-| Vt mix | SLVT at most 28% of instances | 5.80% SLVT, 1 RVT (the touch-up), the rest LVT | release-4, c9459e3 |
-| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the final database | release-4, c9459e3 |
-| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-4, c9459e3 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-4, c9459e3 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; both control survivors are killed by `make bench-activity`, which sign-off does not count | release-4, c9459e3 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written by `make handoff`, `handoff-check` passes, pass-through pin table matches | release-4, c9459e3 |
+| Header rate | at least 900 per us | 900.09 per us | release-7, d54e796 |
+| Match latency | at most 7 cycles | 7 cycles | release-7, d54e796 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +6.0 ps (``pt_in[367]`` into pass-through stage 1); +226.9 ps at FF; -33.8 ps after routing, before the ECO (flow) | release-7, d54e796 |
+| Hold, both modes | slack >= 0 | +4.7 ps at FF (``data_stage2[505]`` to ``data_stage3[505]`` of the pass-through), +14.2 ps at SS, +13.3 ps at typical | release-7, d54e796 |
+| Shift mode | setup, hold, recovery, removal >= 0 | setup +265.6 ps at SS; hold as in func | release-7, d54e796 |
+| RAM clock lead at FF | at least 50 ps | 62.4 ps (own check) | release-7, d54e796 |
+| Clock-pin slew at typical | at most 60 ps | 43.0 ps at the register pins, 0 of 6,786 over (sign-off); own check of all 9,570 tree pins: 0 over, worst 54.7 ps at the snapshot gate input of counter 0; 64.4 ps at SS | release-7, d54e796 |
+| Skew and insertion | reported per corner | register skew 112.1 ps at SS, 66.5 ps at FF, 83.5 ps at typical; mean insertion 358.5, 216.0 and 267.8 ps (runs/clocks_summary.txt; release-4: skew 98.2, 62.6 and 72.2 ps) | release-7, d54e796 |
+| Port skew | within 5% of the period | 32.1 ps at SS (limit 55.6 ps), 0 of 1,834 port registers over | release-7, d54e796 |
+| Pin slew and load | 0.32 ns, 23 fF | worst 0.318 ns at FF (after the touch-up's slew step), 0.302 ns at SS; worst load 17.05 fF at FF; 0 pins over | release-7, d54e796 |
+| Routing | no overflow, no violation | 0 router violations, 0 opens and shorts, 483,922 um of wire | release-7, d54e796 |
+| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-7, d54e796 |
+| Static IR drop | at most 2.4% per rail at virus power | virus: VDD 0.85%, VSS 0.88% at 55.4 mW (28.0 mW macros); sustained: VDD 0.77%, VSS 0.70% at 47.9 mW; maps in runs/ir/ | release-7, d54e796 |
+| Outline | die at most 43,668 um2 at RTL freeze | 262.98 x 166.05 um (43,667.8 um2), core 258.66 x 161.73 um, 55% utilization routed (flow's final report) | release-7, d54e796 |
+| Size | at most 54,000 cells | 26,564 cells after synthesis (sign-off counts 25,224 without buffers and ties), ``SLOTS`` = 10, 14 macros; 37,440 instances routed | release-7, d54e796 |
+| Vt mix | SLVT at most 28% of instances | 5.82% SLVT, 30 RVT (the touch-up), the rest LVT | release-7, d54e796 |
+| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the final database | release-7, d54e796 |
+| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-7, d54e796 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-7, d54e796 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; both control survivors are killed by `make bench-activity`, which sign-off does not count | release-7, d54e796 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written by `make handoff`, `handoff-check` passes, pass-through pin table matches | release-7, d54e796 |
 
 RTL freeze: the RTL is frozen at commit 878f453 with ``SLOTS`` = 10; die 262.98 x 166.05
 um at 52.5% starting utilization; a 5 x 3 bump array on a 50 um grid (8 VDD, 7 VSS).
 Details are in the specification (Floorplan, RTL freeze).
 
-## Release 1.1
+## Release 1.2
 
 | Item | Value |
 |---|---|
-| Flow | c9459e3 (the threshold touch-up, 8f4d4ab, and the emptied pending list) |
-| Run | release-4: `make signoff SIGNOFF_CORES=8` in a clean clone with an empty build folder, 8 flow threads; the clone was made at bb823c5 and brought to 8f4d4ab after the base detailed route and to c9459e3 during the ECO, and no stage that had run by then has another input at c9459e3 (runs/eco_touch_up.rst) |
+| Flow | d54e796 (the repeatable tree stage, the ECO's slew margin, and the touch-up's port skew, clock hold and slew steps) |
+| Run | release-7: `make signoff SIGNOFF_CORES=8` in a clean clone of 1183b64 with an empty build folder, 8 flow threads. The clone was brought to 0cfe9c8 during the base detailed route, before the ECO, and to 5f469ee during the ECO, before the touch-up; no stage that had run by then has another input at d54e796. Its first sign-off failed on one net's slew alone (326.3 ps at FF against 320 ps). `make signoff` then ran again at d54e796, which redid the touch-up on its own output and everything after it (runs/eco_touch_up.rst) |
 | Verdict | SIGNOFF PASS, 28 groups pass, nothing pending; recorded in runs/signoff.csv |
-| Own checks | reset, scan flush, IR estimate, Vt mix, floorplan and scan targets pass; the clock check fails at 2 of 9,570 tree pins (60.2 ps at typical, limit 60 ps) |
+| Own checks | reset, scan flush, clock check (0 of 9,570 tree pins over 60 ps at typical), IR estimate, Vt mix, floorplan and scan targets pass |
 | Hand-off | views written from the release database, `handoff-check` passes |
 
-Closed in this release: slack. The ECO's full reroute had taken up to 8.3 ps of hold and
-7.0 ps of setup back on release-3. A threshold touch-up after it now slows cells on short
-paths (to LVT, then RVT) and speeds cells on long paths (to SLVT), each swap kept only if
-the other check keeps 2 ps, with the port budgets read again from the routed tree. The
-flavours share one layout, so no cell moves and no wire changes. On release-3's ECO
-database it took hold from -3.3 to +1.5 ps and setup from -2.4 to +4.2 ps, confirmed by a
-whole sign-off run; on release-4 one swap took hold from +0.9 to +4.8 ps. A second repair
-with buffers, which routes only their nets, did not converge in the detailed router.
+Closed in this release: the own clock check, port skew, the last hold endpoint and pin
+slew, each at its cause.
 
-Open: the own clock check at two clock gate inputs of counter 0, 60.2 ps at typical on the
-wire from a BUFx24 repeater 30 um away (59.2 ps at the worst tree pin on release-3). The
-flow at the head (07c2e95) lists such pins on the routed database at typical and gives
-them a buffer before the ECO's reroute. Its clean run, release-5, passed the own clock
-check (worst tree pin 57.4 ps) but missed sign-off's port skew by 0.4 ps at one register
-(55.9 ps against 55.6 ps at SS). The touch-up now starts with a port skew step, which
-swaps clock cells in front of a late or early port register to a faster or slower flavour;
-on release-5's database one leaf buffer took that register to 49.2 ps in sign-off, and the
-pending list is empty again (runs/eco_touch_up.rst). The base flow is not
-repeatable from run to run on this machine (the tree stage's detailed placement mirrored
-12,765, 12,767 and 12,769 cells in the last three runs), so each clean run draws its own
-tree and routes. The two control mutants that sign-off's count keeps are killed only by
-`make bench-activity`, because sign-off refuses a bench that reaches inside the design.
+- Port skew. On release-5 one counter register ended 55.9 ps after the mean at SS (limit
+  55.55 ps): its half of the tree carried the ECO's clock slew buffer on the root net and
+  two of the tree builder's delay buffers. The touch-up now starts by measuring port skew
+  as sign-off counts it and speeds clock cells in front of a late port register (one leaf
+  buffer to SLVT took that register to 49.2 ps in sign-off).
+- Hold. On release-6 one pass-through endpoint stayed at -0.5 ps at FF with every cell of
+  its path at RVT. The touch-up ends with a clock step that speeds a clock cell seen only
+  by the capturing register (+2.4 ps on that database).
+- Pin slew. The ECO's full reroute left a 104-pin net at 322 to 341 ps against 320 ps on
+  release-6 and at 326 ps on release-7, though the ECO now repairs slew with a 10% margin.
+  The touch-up now reports pins over their slew limit (its figure equalled sign-off's to
+  the picosecond) and brings such a net 2 ps under the limit with a faster driver and loads
+  of lower input capacitance (33 swaps, no wire changed).
+- Repeatability. The tree stage's mirroring, which flipped a few cells differently from
+  run to run, moved to the start of global route. Release-7's placement equals release-5's
+  and release-6's, and its global route database equals that of a separate run from
+  release-5's placement; release-6 and release-7 then came out of detailed route with the
+  same figures.
+- The own clock check has passed since release-5 (ECO clock slew buffers).
 
-Release 1.0 (0a2a45c, release-3) gave SIGNOFF FAIL on slack alone, by 2.4 ps of setup and
-3.3 ps of hold (runs/release_1_0.rst).
+Open: a single uninterrupted `make signoff` of the head was not run; release-7's touch-up
+ran twice (the second pass added the slew swaps). The two control mutants that sign-off's
+count keeps are killed only by `make bench-activity`, because sign-off refuses a bench
+that reaches inside the design. Detailed routing and the stages after it were not run
+twice from one database, so their repeatability rests on release-6 and release-7 giving
+the same routed figures.
+
+Release 1.1 (c9459e3, release-4) gave SIGNOFF PASS with the own clock check failing at
+two pins (60.2 ps); release 1.0 (0a2a45c, release-3) gave SIGNOFF FAIL on slack alone
+(runs/release_1_0.rst).
 
 ## Documents
 
@@ -130,7 +135,7 @@ Other targets:
 | `make bench-activity` | The same runs with probes bound inside the RTL: lane RAM accesses against the taken records, and the ring node's access fields held while a request is open |
 | `make model` | Both Murphi models and their fault variants (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | Flow stages, each saved under build/flow |
-| `make eco` | The flow to GDS, then the timing ECO on the routed database (buffers for clock pins near the slew limit at typical, hold, setup and slew repair, every signal net routed again) and the threshold touch-up (build/flow/.../eco), whose GDS is the block's |
+| `make eco` | The flow to GDS, then the timing ECO on the routed database (buffers for clock pins near the slew limit at typical, hold, setup and slew repair with a 10% margin, every signal net routed again) and the threshold touch-up: port skew, hold, setup, clock hold and slew steps (build/flow/.../eco), whose GDS is the block's |
 | `make signoff` | `make eco`, the whole `signoff run` with `--record`, the sustained workload's power and drop with the maps of both workloads under build/ir_maps, the own checks below on the final database and the hand-off views; fails if any fails |
 | `make signoff-record` | The whole `signoff run` with `--record`, which writes runs/signoff.csv |
 | `make ir-runs`, `make ir-maps` | Sign-off's power and ir groups for both workloads, and the drop maps, table and hot spots drawn from its own voltage files (runs/ir/) |
@@ -150,22 +155,21 @@ reference model and the self-checking testbench with its activity checks; covera
 mutants (in CI); the constraints for both modes; the flow to GDS with scan stitching, the
 clock tree with its macro and column branches, repeaters, split leaves and sized drivers,
 the power grid with bump sources, the timing ECO on the routed database and its threshold
-touch-up; `make signoff` from a clean checkout with SIGNOFF PASS (release-4); the own
-checks other than the clock check; the hand-off views and their check.
+touch-up (port skew, hold, setup, clock hold and slew steps); a tree stage that repeats
+from run to run; `make signoff` from a clean clone with SIGNOFF PASS, the own checks and
+the hand-off check all passing (release-7); the hand-off views and their check.
 
 Open (runs/eco_touch_up.rst):
 
-- The own clock check on release-4: two clock gate inputs at 60.2 ps at typical (limit
-  60 ps), ``u_regs.g_counter[0].u_count_gate`` and ``u_snapshot_gate``, on the wire from
-  ``clock_repeater_1_1``.
-- Port skew on release-5, the clean run of the head's flow: 55.9 ps at SS against 55.6 ps
-  at ``u_regs.g_counter[6].high[11]``, the register that was latest on release-3 and
-  release-4 as well (44.8 and 41.8 ps there). Release-5 has another tree, since the base
-  flow is not repeatable, and its ECO put a buffer on the root net in front of
-  ``clkbuf_1_0_0_clk_core``. Which of the two made the register later was not traced.
+- Release-7's clone was brought forward during the run and its touch-up ran twice; a
+  single uninterrupted `make signoff` of the head was not run.
+- The ECO's repair does not foresee the slew that its full reroute gives a net of about
+  100 loads; the touch-up mends it by threshold swaps, with 2 ps to spare on release-7. A
+  fanout limit in the flow's constraints, so that such a net is split before routing, was
+  not tried.
+- Register skew at SS is 112 ps (release-4: 98 ps); the ECO and the touch-up keep hold
+  and port skew within their bounds, but the tree itself was not rebalanced.
 
-Not done: a guard that keeps the ECO's clock buffers off the paths to port registers, a
-repeatable base flow, a hand-built clock trunk with spines along the RAM band, clock gates
-placed at the centre of their registers, and a second clock gate where a gate's registers
-span the RAM height (runs/clock_leaves.rst). `signoff run --release` was not run, since
-release-4's own clock check fails.
+Not done: a hand-built clock trunk with spines along the RAM band, clock gates placed at
+the centre of their registers, and a second clock gate where a gate's registers span the
+RAM height (runs/clock_leaves.rst). `signoff run --release` was not run.
