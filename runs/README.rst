@@ -491,3 +491,13 @@ macro is an estimate.
      - 0 router violations, 483,922 um; DRC 0 beyond stock; LVS pass
      - SIGNOFF PASS (28 pass), nothing pending; pin slew 0.318 ns at FF; clock slew 43.0 ps; port skew 32.1 ps; IR VDD 0.85%, VSS 0.88% at 55.4 mW, sustained 0.77% and 0.70% at 47.9 mW; own checks pass (worst tree pin 54.7 ps, 0 of 9,570 over; SLVT 5.82%, RVT 30); handoff-check passes; make signoff PASS; runs/signoff.csv
      - eco_touch_up.rst
+   * - release-7-bars
+     - 88f8cc3, release-7's folder and database
+     - ``signoff run --release -j 8`` with its own --out
+     - +6.032 (func SS)
+     - 0
+     - +4.745 (func FF)
+     - 0
+     - as release-7
+     - SIGNOFF PASS (29 pass, the record check among them; not applicable: frozen, antenna, rebuilt, levels, faults)
+     - eco_touch_up.rst

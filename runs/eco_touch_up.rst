@@ -511,3 +511,8 @@ gate input of counter 0) and a RAM clock lead of 62.4 ps at FF; the netlist hold
 SLVT and 30 RVT cells. The hand-off views were written and ``handoff-check`` passed, and
 ``make signoff`` ended with PASS. This is Release 1.2 in the README. A single
 uninterrupted run of the head was not made.
+
+``signoff run --release`` on release-7's database (its own --out, at 88f8cc3) passed as
+well, with the record check comparing the run's figures to runs/signoff.csv::
+
+    SIGNOFF PASS estoril_rrt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

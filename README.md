@@ -57,7 +57,7 @@ Details are in the specification (Floorplan, RTL freeze).
 |---|---|
 | Flow | d54e796 (the repeatable tree stage, the ECO's slew margin, and the touch-up's port skew, clock hold and slew steps) |
 | Run | release-7: `make signoff SIGNOFF_CORES=8` in a clean clone of 1183b64 with an empty build folder, 8 flow threads. The clone was brought to 0cfe9c8 during the base detailed route, before the ECO, and to 5f469ee during the ECO, before the touch-up; no stage that had run by then has another input at d54e796. Its first sign-off failed on one net's slew alone (326.3 ps at FF against 320 ps). `make signoff` then ran again at d54e796, which redid the touch-up on its own output and everything after it (runs/eco_touch_up.rst) |
-| Verdict | SIGNOFF PASS, 28 groups pass, nothing pending; recorded in runs/signoff.csv |
+| Verdict | SIGNOFF PASS, 28 groups pass, nothing pending; recorded in runs/signoff.csv. `signoff run --release` on the same database (its own --out): SIGNOFF PASS, 29 groups, the record among them |
 | Own checks | reset, scan flush, clock check (0 of 9,570 tree pins over 60 ps at typical), IR estimate, Vt mix, floorplan and scan targets pass |
 | Hand-off | views written from the release database, `handoff-check` passes |
 
@@ -172,4 +172,4 @@ Open (runs/eco_touch_up.rst):
 
 Not done: a hand-built clock trunk with spines along the RAM band, clock gates placed at
 the centre of their registers, and a second clock gate where a gate's registers span the
-RAM height (runs/clock_leaves.rst). `signoff run --release` was not run.
+RAM height (runs/clock_leaves.rst).
