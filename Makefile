@@ -30,6 +30,7 @@ help:
 	@echo "make handoff           views for chip integration under $(BUILD)/handoff (GDS, LEF, Liberty per corner, netlist, SPEF, SDC)"
 	@echo "make pass-through-doc  pass-through pin table of doc/pass_through.rst, from the final database"
 	@echo "make handoff-check-swap  handoff-check must refuse two swapped pt_out pins"
+	@echo "make hold-count        hold buffers by class in the final netlist, at most HOLD_BUFFER_MAX (1,500)"
 
 # Testbench
 include tb/bench.mk
@@ -45,6 +46,9 @@ include tests/clocks/clocks.mk
 
 # Static IR drop per workload
 include tests/ir/ir.mk
+
+# Hold buffers by class
+include tests/hold_count/hold_count.mk
 
 # Protocol models
 include model/model.mk
@@ -86,7 +90,7 @@ check-sources:
 	@diff <(grep -v '^#' signoff/power_sources.toml) <(grep -v '^#' $(FLOW_RESULTS_DIR)/power_sources.toml) \
 	  && echo "check-sources: the committed bump sources match the floorplan"
 
-ci: signoff-function bench-activity reset-x flow-ci check-sources signoff-early
+ci: signoff-function bench-activity reset-x hold-count-test flow-ci check-sources signoff-early
 
 # The whole sign-off: the flow to GDS, the recorded sign-off run, the sustained
 # workload's drop and the project's own checks on the final database, then the
@@ -121,6 +125,7 @@ OWN_CHECKS = \
   "check-clocks CLOCKS_ODB=$(FINAL_ODB) CLOCKS_ARGS=--spef\ slow=$(FINAL_DIR)/6_final.spef\ --spef\ fast=$(FINAL_DIR)/6_final.spef\ --spef\ typical=$(FINAL_DIR)/6_final.spef" \
   "check-ir IR_ODB=$(FINAL_ODB)" \
   "vt-mix PLACED_ODB=$(FINAL_ODB)" \
+  "hold-count" \
   "check-targets"
 
 own-checks:

@@ -42,6 +42,12 @@ export ASYNC_INPUTS = rst_core_n rst_ring_n
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+# -noabc leaves out the generic ABC pass inside Yosys's synth script; the
+# flow's own ABC pass maps the cells either way. On release-7's RTL the two
+# gave 26,578 cells and 20,884 um2 (with the flag) against 26,465 cells and
+# 20,894 um2 (without), and setup at the floorplan of +267.0 against +266.5
+# ps at SS. The flag is kept, since the flow's placement and its repeat runs
+# were measured with it.
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
@@ -75,7 +81,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_checks.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 10 ps after the tree, above the ECO's 8 ps: release-7
+# repaired to 5 ps here, and its ECO then added 1,137 hold buffers (HB4xp67)
+# to endpoints that routing had left between 5 and 8 ps.
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Clock tree

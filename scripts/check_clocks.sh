@@ -118,6 +118,7 @@ wait
 reasons=()
 rows=()
 details=()
+groups=()
 for session in "${sessions[@]}"; do
   read -r mode corner <<< "$session"
   result=$OUT/${mode}_$corner/result.txt
@@ -127,16 +128,19 @@ for session in "${sessions[@]}"; do
     continue
   fi
   found=0
+  grouped=0
   while read -r kind rest; do
     case "$kind" in
       ROW) rows+=("$rest"); found=$((found + 1)) ;;
       WORST|KINDS|PARASITICS) details+=("$kind $rest") ;;
+      GROUP) groups+=("$rest"); grouped=$((grouped + 1)) ;;
       FAIL) reasons+=("$rest") ;;
       END) ;;
       *) reasons+=("$mode $corner: unread line in $result: $kind $rest") ;;
     esac
   done < "$result"
   [ "$found" -eq 2 ] || reasons+=("$mode $corner: $found clock rows in $result, 2 expected")
+  [ "$grouped" -eq 5 ] || reasons+=("$mode $corner: $grouped register group rows in $result, 5 expected")
 done
 
 # Write the summary
@@ -151,6 +155,15 @@ done
   for row in "${rows[@]}"; do
     # shellcheck disable=SC2086
     printf "%-6s %-8s %-9s %6s %7s %7s %5s %7s %7s %7s %6s %7s %7s %7s %7s %7s\n" $row
+  done
+  echo
+  echo "Register groups of the clock arrival plan: arrival in ps from the mean of all registers."
+  echo "'other' is the tree's own registers; its spread is the register skew outside the planned offsets."
+  printf "%-6s %-8s %-10s %5s %8s %9s %8s %7s  %s\n" mode corner group regs mean earliest latest spread plan_at_FF
+  for group in "${groups[@]}"; do
+    read -r g_mode g_corner g_name g_count _ g_mean _ g_low _ g_high _ g_spread _ g_plan <<< "$group"
+    printf "%-6s %-8s %-10s %5s %8s %9s %8s %7s  %s\n" "$g_mode" "$g_corner" "$g_name" "$g_count" "$g_mean" "$g_low" \
+      "$g_high" "$g_spread" "${g_plan//_/ }"
   done
   echo
   for detail in "${details[@]}"; do

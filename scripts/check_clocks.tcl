@@ -187,6 +187,28 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
+# Register groups of the clock arrival plan (Estoril-RRT specification, Clock
+# tree), with their planned offset from the mean at FF
+set group_plan {
+  stage1 "as early as the window at SS allows, aim -32"
+  header_in "-25"
+  stage2 "tree"
+  stage3 "-20"
+  other "tree"
+}
+proc register_group {name} {
+  if {[regexp {^u_pass_through\.\w+_stage([123])\[} $name -> stage]} {
+    return stage$stage
+  }
+  if {[regexp {^u_ingest\.u_(request|response)_buffer\.(head|second)_data\[} $name]} {
+    return header_in
+  }
+  return other
+}
+foreach {group plan} $group_plan {
+  set group_latencies($group) {}
+}
+
 # Update timing once
 sta::worst_slack_cmd max
 set failures {}
@@ -279,6 +301,9 @@ foreach pin $register_pins {
       continue
     }
     lappend register_latencies($clock_name) $latency
+    if {$clock_name eq "clk_core"} {
+      lappend group_latencies([register_group [get_full_name $pin]]) $latency
+    }
     puts $latency_stream [format "%-10s %-8s %9.1f  %s" $clock_name register $latency [get_full_name $pin]]
   }
 }
@@ -384,6 +409,25 @@ foreach clock_name $clock_names {
     [ps [expr {$clock_name in [array names budget_mean] ? $budget_mean($clock_name) : "-"}]]]
   puts $stream "WORST $mode $corner $clock_name [ps $worst_slew($clock_name)] $worst_pin($clock_name)"
   puts $stream "KINDS $mode $corner $clock_name [expr {[info exists kinds($clock_name)] ? $kinds($clock_name) : {}}]"
+}
+# Each group's arrival against the mean of all registers
+# Skew outside the plan is the spread of the registers that the plan does
+# not place (the tree's own).
+set core_mean [lindex $register_stats(clk_core) 2]
+foreach {group plan} $group_plan {
+  lassign [stats $group_latencies($group)] count low mean high
+  if {$count == 0} {
+    # In shift mode the gated groups see no propagated clk_core arrival
+    if {$mode eq "func"} {
+      lappend failures "no clk_core register in group $group"
+    }
+    puts $stream [format "GROUP %s %s %s 0 mean - earliest - latest - spread - plan_at_FF %s" \
+      $mode $corner $group [string map {" " _} $plan]]
+    continue
+  }
+  puts $stream [format "GROUP %s %s %s %d mean %+.1f earliest %+.1f latest %+.1f spread %.1f plan_at_FF %s" \
+    $mode $corner $group $count [expr {$mean - $core_mean}] [expr {$low - $core_mean}] \
+    [expr {$high - $core_mean}] [expr {$high - $low}] [string map {" " _} $plan]]
 }
 puts $stream "PARASITICS $mode $corner $parasitics"
 foreach failure $failures {

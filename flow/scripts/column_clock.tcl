@@ -1,19 +1,26 @@
 # Pass-through column clock branches
 
-# Clock the edge columns at the mean register arrival
-# Stage 1 takes pt_in and stage 3 drives pt_out, so their registers are
-# held to the port budgets, which count from the mean arrival. On the tree
-# they came 60 to 100 ps late, at the far ends of the H-tree. Each column
-# gets a branch from the tree's root: a feed along the south edge of the RAM
-# band, two half trunks and one leaf buffer for every 48 registers.
+# Clock the edge columns ahead of the mean register arrival
+# Stage 1 takes pt_in and stage 3 drives pt_out, so their registers are held
+# to the port budgets, which count from the mean arrival, and every input
+# has a minimum delay of zero. Release-7 clocked stage 1 19 ps after the
+# mean at FF; each pt_in bit then needed about 60 ps of hold delay (six
+# BUFx2), 3,490 hold buffers in all. The clock arrival plan
+# (Estoril-RRT specification, Clock tree) puts stage 1 ahead of the mean and
+# stage 3 no later than stage 2. Each column gets a short branch from the
+# tree's root: a feed across the RAM band at its mid-height, with a BUFx24
+# repeater in a pair channel wherever the next hop would exceed 70 um, a
+# BUFx24 at the column's centre, two half trunks and one leaf buffer for
+# every 48 registers. The branch is built fast, and tune_columns delays it
+# to the plan.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set repeater [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaf_size 48
+set hop_um 70.0
 
 set tap [$block findNet $::env(MACRO_CLOCK_TAP)]
 set tap_driver ""
@@ -26,14 +33,27 @@ lassign [$tap_driver getLocation] tap_x tap_y
 set tap_x [expr { double($tap_x) / $dbu }]
 set tap_y [expr { double($tap_y) / $dbu }]
 
-# Run the feeds just south of the RAM band, where rows are free across the core
-set feed_y ""
+# The RAM band's mid-height and the pair channels between its RAMs
+set ram_boxes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram_256x128" } {
-    set y [expr { double([[$inst getBBox] yMin]) / $dbu - 2.5 }]
-    if { $feed_y eq "" || $y < $feed_y } {
-      set feed_y $y
-    }
+    set box [$inst getBBox]
+    lappend ram_boxes [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box xMax]) / $dbu }] \
+      [expr { double([$box yMin]) / $dbu }] [expr { double([$box yMax]) / $dbu }]]
+  }
+}
+if { [llength $ram_boxes] == 0 } {
+  error "column clocks: no RAM found for the band"
+}
+set ram_boxes [lsort -real -index 0 $ram_boxes]
+set band_y [expr { ([tcl::mathfunc::min {*}[lmap box $ram_boxes { lindex $box 2 }]] \
+  + [tcl::mathfunc::max {*}[lmap box $ram_boxes { lindex $box 3 }]]) / 2.0 }]
+set channels {}
+for {set index 1} {$index < [llength $ram_boxes]} {incr index} {
+  set left [lindex $ram_boxes [expr { $index - 1 }] 1]
+  set right [lindex $ram_boxes $index 0]
+  if { $right - $left >= 5.0 } {
+    lappend channels [expr { ($left + $right) / 2.0 }]
   }
 }
 
@@ -45,7 +65,6 @@ proc column_buffer { name master x y input } {
 }
 
 # Build one branch for each column
-set middle_y [expr { ([$core yMin] + [$core yMax]) / 2.0 / $dbu }]
 set low_y [expr { double([$core yMin]) / $dbu }]
 set high_y [expr { double([$core yMax]) / $dbu }]
 set ::column_feeds [dict create]
@@ -57,118 +76,149 @@ dict for {side pins} $::column_clock_pins {
     set column_x [expr { double([$core xMax]) / $dbu - 4.5 }]
   }
 
-  # Feed from the root, with a repeater about every 50 um
-  # The feed runs down from the root to the feed row and then along it, and
-  # the repeaters are spaced along that whole path. Spaced along the row
-  # alone, the first one was 80 um from the root (55 ps of slew before
-  # routing).
-  set input $tap
-  set drop [expr { abs($tap_y - $feed_y) }]
-  set length [expr { $drop + abs($column_x - $tap_x) }]
-  set direction [expr { $column_x < $tap_x ? -1.0 : 1.0 }]
-  set steps [expr { int(ceil($length / 50.0)) }]
-  for {set index 1} {$index < $steps} {incr index} {
-    set distance [expr { $length * $index / $steps }]
-    if { $distance < $drop } {
-      set x $tap_x
-      set y [expr { $tap_y + ($feed_y - $tap_y) * $distance / $drop }]
-    } else {
-      set x [expr { $tap_x + $direction * ($distance - $drop) }]
-      set y $feed_y
-    }
-    set input [column_buffer "column_clock_${side}_feed_$index" $repeater $x $y $input]
+  # Feed from the root across the band, hopping channel to channel
+  # The root stands in the middle channel. Each hop goes to the farthest
+  # channel, or the column, within 70 um; over the RAMs the wire runs on the
+  # layers above them.
+  set stops [lsort -real [lmap x $channels {
+    expr { ($x - $tap_x) * ($column_x - $tap_x) > 0 && abs($x - $tap_x) > 5.0
+           && abs($x - $tap_x) < abs($column_x - $tap_x) ? $x : [continue] }
+  }]]
+  if { $column_x < $tap_x } {
+    set stops [lreverse $stops]
   }
-  set feed [column_buffer "column_clock_${side}_feed_$index" $repeater $column_x $feed_y $input]
-  dict set ::column_feeds $side [list $feed $column_x]
+  lappend stops $column_x
+  set input $tap
+  set here $tap_x
+  set hops 0
+  for {set index 0} {$index < [llength $stops]} {incr index} {
+    set next [lindex $stops $index]
+    set after [expr { $index + 1 < [llength $stops] ? [lindex $stops [expr { $index + 1 }]] : "" }]
+    if { $after ne "" && abs($after - $here) <= $hop_um } {
+      continue
+    }
+    incr hops
+    if { $next == $column_x } {
+      break
+    }
+    set input [column_buffer "column_clock_${side}_feed_$hops" $repeater $next $band_y $input]
+    set here $next
+  }
+  set feed [column_buffer "column_clock_${side}_feed_$hops" $repeater $column_x $band_y $input]
+  dict set ::column_feeds $side [list "column_clock_${side}_feed_$hops" $column_x $band_y]
 
-  # Half trunks and leaves
+  # Half trunks, each midway between the centre and its end of the core, and leaves
   set flops [lsort -real -index 1 [lmap entry $pins {
     set inst [$block findInst [lindex $entry 0]]
     list $inst [expr { double([lindex [$inst getLocation] 1]) / $dbu }]
   }]]
   set count [llength $flops]
   set leaves [expr { ($count + $leaf_size - 1) / $leaf_size }]
-  set half [expr { ($leaves + 1) / 2 }]
-  # Delay the south trunk, whose wire from the feed is short
-  # Without it the south half came 20 ps before the north half and 60 ps
-  # before the mean at SS, outside the port register window.
-  set south_feed [column_buffer "column_clock_${side}_delay" $delay_buffer $column_x [expr { $feed_y - 1.0 }] $feed]
-  # Repeat the north trunk's input halfway
-  # Its wire from the feed crosses the RAM band's height, and unrepeated it
-  # reached 80 ps of slew at typical after routing.
-  set north_y [expr { ($middle_y + $high_y) / 2 }]
-  set north_feed [column_buffer "column_clock_${side}_north_feed" $repeater $column_x \
-    [expr { ($feed_y + $north_y) / 2 }] $feed]
   set trunks [list \
-    [column_buffer "column_clock_${side}_south" $trunk_buffer $column_x [expr { ($low_y + $middle_y) / 2 }] $south_feed] \
-    [column_buffer "column_clock_${side}_north" $trunk_buffer $column_x $north_y $north_feed]]
+    [column_buffer "column_clock_${side}_south" $trunk_buffer $column_x [expr { ($low_y + $band_y) / 2 }] $feed] \
+    [column_buffer "column_clock_${side}_north" $trunk_buffer $column_x [expr { ($band_y + $high_y) / 2 }] $feed]]
   for {set leaf 0} {$leaf < $leaves} {incr leaf} {
     set members [lrange $flops [expr { $leaf * $count / $leaves }] [expr { ($leaf + 1) * $count / $leaves - 1 }]]
     set y [expr { ([lindex $members 0 1] + [lindex $members end 1]) / 2 }]
     set net [column_buffer "column_clock_${side}_leaf_$leaf" $leaf_buffer $column_x $y \
-      [lindex $trunks [expr { $leaf < $half ? 0 : 1 }]]]
+      [lindex $trunks [expr { $y < $band_y ? 0 : 1 }]]]
     foreach member $members {
       [[lindex $member 0] findITerm CLK] connect $net
       dict set ::column_side [get_full_name [get_pins [[lindex $member 0] getName]/CLK]] $side
     }
   }
-  puts "Column clocks: $side column, $count registers on $leaves leaves, $steps feed buffers"
+  puts "Column clocks: $side column, $count registers on $leaves leaves, $hops feed buffers"
 }
 
-# Column and other registers' mean arrival at each corner
-proc column_means { } {
+# Clock arrival plan of the columns, in ps from the mean register arrival
+# Stage 1 goes ahead of the mean, so that pt_in needs less hold delay: with a
+# zero minimum input delay its hold need at FF was the register's offset from
+# the mean plus about 39 ps (derates, uncertainty, hold time), less about
+# 17 ps of port and input buffer delay. The port window bounds it at SS: a
+# column's offset there is about 1.6 times its offset at FF, so the west
+# column is placed as early as the window allows at SS, and the plan at FF
+# is an aim. Stage 3 goes no later than stage 2 (about 17 ps ahead of the
+# mean on the tree at FF), so that the stage 2 to stage 3 paths need no
+# hold delay; pt_out's own hold then keeps about 40 ps.
+set ::column_plan [dict create west -32.0 east -20.0]
+# No register of a column may lie further than this from the mean at either
+# corner: sign-off's window is 5% of the period, 55.6 ps, and the rest is
+# left for routing and extraction.
+set ::column_window 48.0
+# A BUFx4 ahead of the column's feed buffer delays the column by about 12 ps
+# at FF and 25 at SS. (Placed after the feed buffer, where it drove both
+# half trunks, one BUFx4 moved a column by 21 ps at FF and 48 at SS.)
+set ::column_delay_step [dict create fast 12.0 slow 25.0]
+
+# Mean arrival of all registers, and each column's mean, earliest and latest,
+# at each corner, in ps
+proc column_stats { } {
   estimate_parasitics -placement
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
-  set means [dict create]
+  set stats [dict create]
   foreach corner {slow fast} {
+    set all {}
     set column_times [dict create]
-    set other {}
     dict for {pin corners} [dict get $arrivals clk_core] {
-      set name [sta::get_full_name $pin]
       set time [expr { [dict get $corners $corner] * 1e12 }]
+      lappend all $time
+      set name [sta::get_full_name $pin]
       if { [dict exists $::column_side $name] } {
         dict lappend column_times [dict get $::column_side $name] $time
-      } else {
-        lappend other $time
       }
     }
-    dict set means other $corner [expr { [tcl::mathop::+ {*}$other] / [llength $other] }]
+    set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+    dict set stats mean $corner $mean
     dict for {side times} $column_times {
-      dict set means $side $corner [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+      dict set stats $side $corner [list \
+        [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $mean }] \
+        [expr { [tcl::mathfunc::min {*}$times] - $mean }] \
+        [expr { [tcl::mathfunc::max {*}$times] - $mean }]]
     }
   }
-  return $means
+  return $stats
 }
 
-# Delay a column that comes more than 30 ps before the mean at SS
-# The port register window is 5% of the period either side of the mean. An
-# early column eases pt_in hold, so the delay stops at 30 ps early, which
-# leaves room for the 15 ps that routing moved a column against this
-# estimate. Each BUFx4 at the feed adds about 25 ps at SS and 12 at FF.
+# Delay each column to its plan
+# Delay buffers go ahead of the column's feed buffer, on its input. A column
+# is delayed while its mean at FF lies more than half a step ahead of the
+# plan, or its earliest register lies outside the window at either corner,
+# and never so far that its latest register leaves the window.
 proc tune_columns { } {
   set block [ord::get_db_block]
   set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  for {set round 0} {$round < 3} {incr round} {
-    set means [column_means]
+  for {set round 0} {$round < 4} {incr round} {
+    set stats [column_stats]
     set added 0
     dict for {side feed} $::column_feeds {
-      set early [expr { [dict get $means other slow] - [dict get $means $side slow] }]
-      if { $early <= 30.0 } {
-        continue
+      lassign $feed feed_name x y
+      set feed_input [[$block findInst $feed_name] findITerm A]
+      # Steps toward the plan at FF, never past it
+      lassign [dict get $stats $side fast] centre
+      set steps [expr { int(floor(([dict get $::column_plan $side] - $centre) / [dict get $::column_delay_step fast])) }]
+      set room ""
+      foreach corner {slow fast} {
+        lassign [dict get $stats $side $corner] centre earliest latest
+        set step [dict get $::column_delay_step $corner]
+        # Steps to bring the earliest register inside the window
+        set steps [expr { max($steps, int(ceil((-$::column_window - $earliest) / $step))) }]
+        # Steps that keep the latest register inside it
+        set fit [expr { int(floor(($::column_window - $latest) / $step)) }]
+        set room [expr { $room eq "" ? $fit : min($room, $fit) }]
       }
-      lassign $feed net x
-      set driver [lindex [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getInst] : [continue] } }] 0]
-      set y [expr { double([lindex [$driver getLocation] 1]) / [$block getDbUnitsPerMicron] + 1.0 }]
-      set delayed [column_buffer "column_clock_${side}_tune_$round" $delay_buffer $x $y $net]
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "column_clock_${side}_tune_$round" } {
-          $iterm disconnect
-          $iterm connect $delayed
-        }
+      set steps [expr { max(0, min($steps, $room)) }]
+      for {set step 0} {$step < $steps} {incr step} {
+        set net [$feed_input getNet]
+        set name "column_clock_${side}_tune_${round}_$step"
+        $feed_input disconnect
+        $feed_input connect [column_buffer $name $delay_buffer [expr { $x + ($x < 100.0 ? 1.0 : -1.0) }] \
+          [expr { $y - 1.0 - $step }] $net]
       }
-      dict set ::column_feeds $side [list $delayed $x]
-      puts [format "Column clocks: %s column %.1f ps early at SS, delay added" $side $early]
-      incr added
+      if { $steps > 0 } {
+        puts [format "Column clocks: %s column %.1f ps from the mean at FF, plan %.1f, %d delay buffers added" \
+          $side [lindex [dict get $stats $side fast] 0] [dict get $::column_plan $side] $steps]
+        incr added
+      }
     }
     if { $added == 0 } {
       return
@@ -177,16 +227,15 @@ proc tune_columns { } {
   }
 }
 
-# Report each column's mean arrival against the other registers
+# Report each column's arrival against the mean and the plan
 proc report_columns { } {
-  set means [column_means]
+  set stats [column_stats]
   foreach corner {slow fast} {
-    dict for {side values} $means {
-      if { $side eq "other" } {
-        continue
-      }
-      puts [format "Column clocks: %s column at %.1f ps, other registers at %.1f ps (%s)" \
-        $side [dict get $values $corner] [dict get $means other $corner] $corner]
+    dict for {side plan} $::column_plan {
+      lassign [dict get $stats $side $corner] centre earliest latest
+      puts [format "Column clocks: %s column %s: mean %+.1f ps (earliest %+.1f, latest %+.1f) from the mean arrival %.1f ps%s" \
+        $side $corner $centre $earliest $latest [dict get $stats mean $corner] \
+        [expr { $corner eq "fast" ? [format ", plan %+.1f" $plan] : "" }]]
     }
   }
 }

@@ -68,6 +68,14 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 # routing took 24 ps from the slow corner's setup slack on the last clean
 # run (+0.5 ps at global route, -24.1 ps routed).
 set ::env(SETUP_SLACK_MARGIN) 20
+# Hold repair may use the kit's hold buffers HB2xp67 to HB4xp67, as the
+# timing ECO does. In the LVT Liberty at FF (10 ps input slew, 1.44 fF), an
+# HB4xp67 gives 35 to 40 ps where a BUFx2 gives about 12, with 1.4 times the
+# area and a quarter of the leakage of one BUFx2, so it stands for three of
+# them (Estoril-RRT specification, Clock tree). HB1xp67 is no slower than a
+# BUFx2 and stays barred with the other xp cells; its drive left 0.413 ns of
+# slew on a 121 um wire in an earlier ECO.
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 set buffers_before [llength [[ord::get_db_block] getInsts]]
 repair_timing_helper
 detailed_placement

@@ -10,6 +10,18 @@
 # gates: with no cap, 20 gates went onto one delay buffer's net, whose long
 # wire then clocked them late again (99 ps of skew on the worst routed setup
 # path).
+#
+# Gates named in the clock arrival plan (Estoril-RRT specification, Clock
+# tree) are moved to their planned offset from the mean at FF instead: the
+# header input buffers capture s_req_tdata and s_rsp_tdata, whose minimum
+# input delay is zero, and release-7 clocked them 4 ps after the mean at FF,
+# which cost about 1,090 hold buffers.
+set ::gate_plan [dict create \
+  {u_ingest.u_request_buffer.u_head_gate.u_icg} -25.0 \
+  {u_ingest.u_request_buffer.u_second_gate.u_icg} -25.0 \
+  {u_ingest.u_response_buffer.u_head_gate.u_icg} -25.0 \
+  {u_ingest.u_response_buffer.u_second_gate.u_icg} -25.0]
+
 proc pin_arrival { pin corner } {
   set latest ""
   dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
@@ -44,11 +56,13 @@ proc balance_gates { clock } {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
-  set times {}
-  dict for {pin corners} [dict get $arrivals $clock] {
-    lappend times [expr { [dict get $corners slow] * 1e12 }]
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} [dict get $arrivals $clock] {
+      lappend times [expr { [dict get $corners $corner] * 1e12 }]
+    }
+    set mean($corner) [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
   }
-  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 
   # Plan every move before making any, so that each is judged on the tree as built
   set moves {}
@@ -62,9 +76,13 @@ proc balance_gates { clock } {
     if { [llength $sinks] == 0 } {
       continue
     }
+    # A planned gate is judged at FF against its plan, the others at SS
+    # against 15 ps after the mean
+    set planned [dict exists $::gate_plan [$inst getName]]
+    set corner [expr { $planned ? "fast" : "slow" }]
     set times {}
     foreach sink $sinks {
-      set time [pin_arrival [get_pins [$sink getName]/CLK] slow]
+      set time [pin_arrival [get_pins [$sink getName]/CLK] $corner]
       if { $time ne "" } {
         lappend times $time
       }
@@ -72,12 +90,21 @@ proc balance_gates { clock } {
     if { [llength $times] == 0 } {
       continue
     }
-    set late [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $mean }]
-    if { $late <= 15.0 } {
-      continue
+    set late [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $mean($corner) }]
+    if { $planned } {
+      set late [expr { $late - [dict get $::gate_plan [$inst getName]] }]
+      set overshoot 5.0
+      if { $late <= 3.0 } {
+        continue
+      }
+    } else {
+      set overshoot 10.0
+      if { $late <= 15.0 } {
+        continue
+      }
     }
     set gate_clock [$inst findITerm CLK]
-    set here [pin_arrival [get_pins [$inst getName]/CLK] slow]
+    set here [pin_arrival [get_pins [$inst getName]/CLK] $corner]
     set net [$gate_clock getNet]
     set candidates {}
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -91,12 +118,12 @@ proc balance_gates { clock } {
         break
       }
       set net [[$driver findITerm A] getNet]
-      set upstream [pin_arrival [get_pins [$driver getName]/A] slow]
+      set upstream [pin_arrival [get_pins [$driver getName]/A] $corner]
       if { $net == "NULL" || $upstream eq "" } {
         break
       }
       set gain [expr { $here - $upstream }]
-      if { $gain > $late + 10.0 } {
+      if { $gain > $late + $overshoot } {
         break
       }
       lappend candidates [list $net $gain]

@@ -1,14 +1,18 @@
-# Scan chain order by clock arrival
+# Scan chain order by clock branch
 
-# Reorder each core chain so that every shift step runs from a later clock
-# to an earlier or equal one
-# The gated and free branches of the tree differ by up to about 130 ps at
-# SS, and a chain stitched by placement alone crosses them at random, which
-# breaks hold on thousands of short QN to SI paths. Flops are grouped by the
-# net on their clock pin, groups run from the latest arrival to the earliest,
-# and each group is walked nearest first. The last flop stays last, because
-# the stitch chose it off the crossing receivers. The ring chain keeps its
-# order, since its tree has almost no skew.
+# Reorder each core chain so that neighbours share a clock branch
+# Flops are grouped by the net on their clock pin, and the groups are walked
+# in the order of the clock tree: sibling leaves one after another, and at
+# every branching the later subtree at FF first, so each shift step runs
+# from a later clock to an earlier or equal one through the shortest
+# unshared stretch of tree. The 5% derate applies only to the unshared
+# stretch, so two leaves of one buffer can follow each other without hold
+# delay. Release-7 ordered the groups by their arrival at SS alone: groups a
+# few ps apart followed each other from opposite ends of the tree, and 453
+# shift steps took 756 hold buffers. Each group is walked nearest first. The
+# last flop stays last, because the stitch chose it off the crossing
+# receivers. The ring chain keeps its order, since its tree has almost no
+# skew.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ring_chain [expr { $::env(SCAN_CHAINS) - 1 }]
@@ -37,11 +41,65 @@ proc clock_arrival { inst } {
   set pin [get_pins [$inst getName]/CLK]
   set latest 0.0
   dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-    if { [lindex $key 1] eq "slow" } {
+    if { [lindex $key 1] eq "fast" } {
       set latest [expr { max($latest, $time) }]
     }
   }
   return $latest
+}
+
+# The clock nets from the root down to a net, through buffers, inverters
+# and clock gates
+proc clock_path { net } {
+  set path [list [$net getName]]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      set input [$driver findITerm CLK]
+    } elseif { [regexp {^(BUF|INV)} $master] } {
+      set input [$driver findITerm A]
+    } else {
+      break
+    }
+    set net [$input getNet]
+    if { $net == "NULL" } {
+      break
+    }
+    set path [linsert $path 0 [$net getName]]
+  }
+  return $path
+}
+
+# Order of two groups: at the first net where their paths part, the later
+# subtree first
+proc compare_groups { a b } {
+  set path_a [dict get $::group_paths $a]
+  set path_b [dict get $::group_paths $b]
+  set length [expr { max([llength $path_a], [llength $path_b]) }]
+  for {set level 0} {$level < $length} {incr level} {
+    set node_a [lindex $path_a [expr { min($level, [llength $path_a] - 1) }]]
+    set node_b [lindex $path_b [expr { min($level, [llength $path_b] - 1) }]]
+    if { $node_a ne $node_b } {
+      set time_a [dict get $::node_means $node_a]
+      set time_b [dict get $::node_means $node_b]
+      if { $time_a > $time_b } {
+        return -1
+      } elseif { $time_a < $time_b } {
+        return 1
+      }
+      return [string compare $node_a $node_b]
+    }
+  }
+  return 0
 }
 
 proc centre { inst } {
@@ -58,7 +116,7 @@ dict for {chain members} $chains {
     continue
   }
 
-  # Group by clock net, latest group first
+  # Group by clock net, in the order of the tree
   set last [lindex $members end]
   set groups [dict create]
   set arrivals [dict create]
@@ -67,14 +125,25 @@ dict for {chain members} $chains {
     dict lappend groups [$net getName] $inst
     dict lappend arrivals [$net getName] [clock_arrival $inst]
   }
-  set ranked {}
-  dict for {net times} $arrivals {
-    lappend ranked [list [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] $net]
+  set ::group_paths [dict create]
+  set node_times [dict create]
+  dict for {name times} $arrivals {
+    set path [clock_path [$block findNet $name]]
+    dict set ::group_paths $name $path
+    foreach node $path {
+      foreach time $times {
+        dict lappend node_times $node $time
+      }
+    }
   }
+  set ::node_means [dict map {node times} $node_times {
+    expr { [tcl::mathop::+ {*}$times] / [llength $times] }
+  }]
+  set ranked [lsort -command compare_groups [dict keys $groups]]
   set order {}
   set here [centre [lindex $members 0]]
-  foreach item [lsort -real -decreasing -index 0 $ranked] {
-    set left [dict get $groups [lindex $item 1]]
+  foreach group $ranked {
+    set left [dict get $groups $group]
     while { [llength $left] > 0 } {
       set best 0
       set best_distance ""
