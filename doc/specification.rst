@@ -450,7 +450,10 @@ budget and the 30 ps setup uncertainty.
      - First and last flop of each chain
 
 Every input has a minimum delay of zero, so the path from each pin to its register must
-exceed the register's hold time plus the 10 ps hold uncertainty. The ``m_*_tready`` pins
+exceed the register's hold time plus the 10 ps hold uncertainty, the derates and the
+register's own clock offset from the mean. The capturing registers of ``pt_in`` and of the
+header inputs are therefore clocked ahead of the mean, within the port window (Clock tree,
+Clock arrival plan). The ``m_*_tready`` pins
 sit over the queue they control, because they act on its load enables within the cycle.
 
 
@@ -636,8 +639,8 @@ The macro branch taps the tree's root net, splits in the cache channel and runs 
 east along the RAM clock pin row, with a buffer beside every macro clock pin. Its long nets
 are routed at double width and spacing, which halves their resistance. Clock gates whose
 registers come more than 15 ps after the mean are moved up the tree, at most six onto any
-one net. The pass-through columns get branches of their own, tuned against the port
-register window.
+one net. The pass-through columns get branches of their own, built to the clock arrival
+plan below.
 
 The tree builder places its level buffers at the centres of its regions. Over the RAM
 band those centres fall on RAMs, so the buffers are legalized into the channels and their
@@ -654,9 +657,11 @@ over more than 40 um (width plus height) is split into groups no wider than 20 u
 group more than 10 um from the driver gets a BUFx8 at its centre. Every tree buffer with a
 load pin over 50 ps at SS on placement parasitics is then raised one size, for up to three
 rounds. Routing added about a quarter to the estimated slew of leaf nets, so these limits
-sit that far below the 60 ps at typical. Each column feed runs down from the root to the
-row south of the RAM band and then along it, with a BUFx24 about every 50 um of that path,
-and the north half trunk of each column takes a BUFx24 repeater halfway from the feed.
+sit that far below the 60 ps at typical. Each column feed crosses the RAM band at its
+mid-height from the root, over the RAMs, with a BUFx8 repeater in every pair channel that
+it crosses (three on the west feed, two on the east), and a BUFx12 at the column's centre
+drives both half trunks. The feed is built of the tree's own kind of cell so that its
+latency scales between the corners as the tree's does (Clock arrival plan).
 
 The clock slew at typical must be at most 60 ps at every pin of the tree: register and
 macro clock pins, which sign-off reads, and buffer and clock gate pins, which the own clock
@@ -673,6 +678,86 @@ flavour until it lies 5 ps inside the bound. It also speeds a clock cell seen on
 capturing register of a hold endpoint that its data path cannot mend. It never slows a
 clock cell, since that raises the clock slew at typical, a corner that the touch-up does
 not load. The flavours share one layout, so neither step changes a wire.
+
+Clock arrival plan
+~~~~~~~~~~~~~~~~~~
+
+Every input has a minimum delay of zero from the mean register arrival, and the 5% derate
+applies early to that reference and late to the capturing register. At FF a capturing
+register therefore needs data delay of about its own offset from the mean plus 39 ps
+(derates, the 10 ps hold uncertainty and the hold time), of which the port and its input
+buffer give about 17 ps. Release-7 clocked stage 1 19 ps after the mean at FF, so each
+``pt_in`` bit took about 60 ps of hold delay, six ``BUFx2``: 3,425 of its 6,290 hold buffers.
+The plan sets where each register group is clocked, as an offset from the mean arrival
+of all registers, so that hold is met by the clock arrival rather than by delay chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Plan
+     - Reason
+   * - Stage 1 (west column)
+     - 576
+     - As early as the port window allows at SS; aim -32 ps at FF
+     - Captures ``pt_in``: every ps ahead of the mean is a ps of hold delay saved at FF.
+       Launching early also lengthens the stage 1 to stage 2 paths.
+   * - Header input buffers (``u_request_buffer``, ``u_response_buffer``)
+     - 434
+     - -25 ps at FF (gate balance)
+     - Capture ``s_req_tdata`` and ``s_rsp_tdata``; release-7 clocked them 4 ps after the
+       mean at FF, which took about 1,046 hold buffers. They launch into P1, which gains
+       setup.
+   * - Stage 2 (mid column, on the tree)
+     - 576
+     - The tree's own arrival, about 8 ps ahead of the mean at FF
+     - The stage 1 to stage 2 paths cross 150 um and kept 106 ps of hold slack at FF in
+       release-7, so stage 2 need not move.
+   * - Stage 3 (east column)
+     - 576
+     - No later than stage 2; -20 ps at FF
+     - Release-7 clocked stage 3 34 ps after stage 2 at FF, and 399 hold buffers delayed
+       the stage 2 to stage 3 paths. ``pt_out`` hold kept 73 ps at FF there, so an
+       earlier stage 3 leaves it about 40 ps.
+   * - All others
+     - 4,570
+     - The tree's balance
+     - 
+
+The window bounds the plan. Sign-off limits each port register to 5% of the period
+(55.6 ps) from the mean at every corner, and an offset at SS is 1.6 to 2.6 times the
+offset at FF. A branch of few large buffers and long wires scales less between the corners
+than the tree of many small cells: from release-7's placement, a feed of BUFx24 repeaters
+70 um apart put stage 1 at -20.9 ps at FF but -54.5 ps at SS, outside the window, while a
+feed of BUFx8 repeaters at most 45 um apart put it at -11.3 and -25.0 ps. The flow keeps
+every column register within 48 ps of the mean at SS and FF, and the plan at FF is an aim
+where the window binds first.
+
+The columns are built fast and then delayed: ``tune_columns`` adds ``BUFx4`` delay buffers
+ahead of a column's feed buffer (about 12 ps at FF and 25 ps at SS each) while the column's
+mean at FF lies a whole step ahead of its plan, or its earliest register lies outside the
+window at either corner, and never so far that its latest register leaves the window.
+The header gates are moved up the tree by the gate balance to their plan at FF. The own
+clock check reports every group's arrival against the mean in each mode and corner
+(``runs/clocks_summary.txt``), and the spread of the remaining registers is the register
+skew outside the plan.
+
+Hold repair mends what the plan leaves with the kit's hold buffers ``HB2xp67`` to
+``HB4xp67``. In the LVT Liberty at FF (10 ps input slew, 1.44 fF load), an ``HB4xp67`` gives
+35 to 40 ps where a ``BUFx2`` gives about 12, with 1.4 times the area and a quarter of the
+leakage of one ``BUFx2``, so one stands for three. ``HB1xp67`` is no slower than a ``BUFx2``
+and stays on the don't-use list with the other ``xp`` cells: its weak drive left 0.413 ns
+of slew on a 121 um wire in an earlier ECO. The tree stage repairs hold to the ECO's margin
+of 8 ps: from release-7's placement it added 1,177, 1,327 and 1,558 cells at margins of 5,
+8 and 10 ps, and release-7's ECO, after a tree stage at 5 ps, added 1,137 hold buffers.
+
+The scan chains are reordered after the tree so that neighbours share a clock branch: the
+flops are grouped by the net on their clock pin, the groups follow the tree (sibling leaves
+one after another, and at each branching the later subtree at FF first), and each group
+is walked nearest first. The derate then applies only to the unshared stretch of tree
+between two neighbours. Release-7 ordered the groups by their SS arrival alone, and 761 hold
+buffers delayed shift paths between leaves a few ps apart on opposite sides of the tree.
 
 RAM clock lead
 ~~~~~~~~~~~~~~

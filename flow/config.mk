@@ -81,10 +81,13 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/placed_checks.tcl
 export SETUP_SLACK_MARGIN = 0
-# Hold is repaired to 10 ps after the tree, above the ECO's 8 ps: release-7
+# Hold is repaired after the tree to the ECO's margin of 8 ps: release-7
 # repaired to 5 ps here, and its ECO then added 1,137 hold buffers (HB4xp67)
-# to endpoints that routing had left between 5 and 8 ps.
-export HOLD_SLACK_MARGIN = 10
+# to endpoints that routing had left between 5 and 8 ps. From release-7's
+# placement the tree stage added 1,177, 1,327 and 1,558 cells at margins of
+# 5, 8 and 10 ps, so a margin above the ECO's buys buffers that no later
+# stage asks for.
+export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
 
 # Clock tree

@@ -114,7 +114,7 @@ def bit_base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def count(path):
+def count(path, listing=None):
     inputs, outputs, instances, assigns = read_netlist(path)
     driver = {}
     loads = {}
@@ -206,6 +206,9 @@ def count(path):
         else:
             label = "other"
         classes[label] += 1
+        if listing is not None:
+            end_text = " ".join(f"{e[1][0]}/{e[1][1]}" if e[0] == "pin" else e[1] for e in ends)
+            listing.append(f"{label} {inst} {cells[inst][0]} from {start} to {end_text}")
         cell = cells[inst][0]
         by_cell[cell] = by_cell.get(cell, 0) + 1
     return len(instances), classes, by_cell
@@ -216,9 +219,14 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--max", type=int, help="fail when there are more hold buffers than this")
     parser.add_argument("--expect", help="fail unless the classes equal CLASS=N,... (for the script's own test)")
+    parser.add_argument("--list", help="write each hold buffer's class, start and end to this file")
     args = parser.parse_args()
     try:
-        total_instances, classes, by_cell = count(args.netlist)
+        listing = [] if args.list else None
+        total_instances, classes, by_cell = count(args.netlist, listing)
+        if args.list:
+            with open(args.list, "w", encoding="ascii") as stream:
+                stream.write("\n".join(listing) + "\n")
     except NetlistError as error:
         print(f"count_hold_buffers: FAIL: {error}")
         return 1

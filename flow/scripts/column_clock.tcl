@@ -5,22 +5,27 @@
 # to the port budgets, which count from the mean arrival, and every input
 # has a minimum delay of zero. Release-7 clocked stage 1 19 ps after the
 # mean at FF; each pt_in bit then needed about 60 ps of hold delay (six
-# BUFx2), 3,490 hold buffers in all. The clock arrival plan
+# BUFx2), 3,425 hold buffers in all. The clock arrival plan
 # (Estoril-RRT specification, Clock tree) puts stage 1 ahead of the mean and
 # stage 3 no later than stage 2. Each column gets a short branch from the
-# tree's root: a feed across the RAM band at its mid-height, with a BUFx24
-# repeater in a pair channel wherever the next hop would exceed 70 um, a
-# BUFx24 at the column's centre, two half trunks and one leaf buffer for
-# every 48 registers. The branch is built fast, and tune_columns delays it
-# to the plan.
+# tree's root: a feed across the RAM band at its mid-height, with a BUFx8
+# repeater in every pair channel that it crosses (hops of at most 45 um), a
+# BUFx12 at the column's centre, two half trunks and one leaf buffer for
+# every 48 registers. The port window binds at SS, and a column's offset at
+# SS follows its offset at FF by the ratio of its SS to FF latency, so the
+# feed is built of the tree's own kind of cell: from release-7's placement,
+# BUFx24 hops of up to 70 um put stage 1 at -20.9 ps at FF and -54.5 ps at SS
+# (outside the window), BUFx8 hops of up to 45 um at -11.3 and -25.0 ps.
+# tune_columns then delays a column toward its plan.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set repeater [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set repeater [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set feed_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set leaf_size 48
-set hop_um 70.0
+set hop_um 45.0
 
 set tap [$block findNet $::env(MACRO_CLOCK_TAP)]
 set tap_driver ""
@@ -104,7 +109,7 @@ dict for {side pins} $::column_clock_pins {
     set input [column_buffer "column_clock_${side}_feed_$hops" $repeater $next $band_y $input]
     set here $next
   }
-  set feed [column_buffer "column_clock_${side}_feed_$hops" $repeater $column_x $band_y $input]
+  set feed [column_buffer "column_clock_${side}_feed_$hops" $feed_buffer $column_x $band_y $input]
   dict set ::column_feeds $side [list "column_clock_${side}_feed_$hops" $column_x $band_y]
 
   # Half trunks, each midway between the centre and its end of the core, and leaves
