@@ -743,6 +743,16 @@ clock check reports every group's arrival against the mean in each mode and corn
 (``runs/clocks_summary.txt``), and the spread of the remaining registers is the register
 skew outside the plan.
 
+Release-9 (1800941; record *Release 1.3 attempts*) placed stage 1 at -8.4 ps from the mean at FF
+and -19.8 ps at SS, stage 3 at -20.6 and -37.5 ps, the header input buffers at -1.7 and
+-5.8 ps and stage 2 at -7.1 and -6.3 ps. Routing put the columns about 10 ps later at FF
+than the tree stage's estimate. The plan has two costs that this release did not settle.
+The ungated registers, most of them in the columns, are all that OpenSTA clocks in shift
+mode, so an early column also takes that mode's mean arrival earlier, and with it the RAM
+clock lead there (45.1 ps at FF in release-9, against 55.5 ps in func mode). And the
+header gates, moved up the tree by the gate balance, come back near the mean once the
+repeaters and leaf splits that follow it are built.
+
 Hold repair mends what the plan leaves with the kit's hold buffers ``HB2xp67`` to
 ``HB4xp67``. In the LVT Liberty at FF (10 ps input slew, 1.44 fF load), an ``HB4xp67`` gives
 35 to 40 ps where a ``BUFx2`` gives about 12, with 1.4 times the area and a quarter of the

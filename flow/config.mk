@@ -135,7 +135,7 @@ $(ESTORIL_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/scripts/outline.tcl $(FLOW_DIR
 $(ESTORIL_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/scripts/band.tcl $(FLOW_DIR)/scripts/macros.tcl
 $(ESTORIL_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/scripts/pdn_hooks.tcl $(FLOW_DIR)/scripts/check_grid.tcl
 $(ESTORIL_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scripts/pass_through.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
-$(ESTORIL_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scripts/place_repair.tcl
+$(ESTORIL_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scripts/place_repair.tcl $(FLOW_DIR)/scripts/port_delay.tcl
 $(ESTORIL_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_hooks.tcl \
   $(FLOW_DIR)/scripts/macro_clock.tcl $(FLOW_DIR)/scripts/column_clock.tcl $(FLOW_DIR)/scripts/gate_balance.tcl \
   $(FLOW_DIR)/scripts/clock_repeaters.tcl \

@@ -501,3 +501,43 @@ macro is an estimate.
      - as release-7
      - SIGNOFF PASS (29 pass, the record check among them; not applicable: frozen, antenna, rebuilt, levels, faults)
      - eco_touch_up.rst
+   * - tree-A to tree-I
+     - working trees of c21b7f8 and 1800941, release-7's placement
+     - Tree stage alone (``do-4_1_cts``), nine trials of the column branches and the hold margin
+     - +31.3 to +37.6 (after the stage's repair)
+     - 0
+     - +4.8 to +10.0 (FF, the stage's margin)
+     -
+     -
+     - 1,180 to 1,985 cells added by the stage's repair (release-7: 5,153)
+     - clock_plan.rst
+   * - release-8
+     - c21b7f8, clean clone, empty build folder
+     - ``make signoff SIGNOFF_CORES=8``, uninterrupted (134 min): flow, ECO, touch-up, recorded sign-off, sustained IR, own checks, hand-off views
+     - +2.642 (func SS; +12.6 after the base detailed route, before the ECO), +237.3 (func FF)
+     - 0
+     - +7.38 (func FF), +15.6 (func SS), +14.5 (typical)
+     - 0
+     - 0 router violations, 465,774 um; DRC and LVS pass
+     - SIGNOFF PASS (28 pass); port skew 41.9 ps; IR VDD 0.81%, VSS 0.78% at 52.4 mW, sustained 0.77% and 0.69% at 46.4 mW; standard cells 24.40 mW; 33,021 instances, cell area 5,003 um2, SLVT 6.32%; 1,805 hold buffers (pt_in 885, header 242, stage 2 to 3 0, scan SI 152, other 526): the own hold-count check fails (at most 1,500), so make signoff FAIL; every other own check and handoff-check pass
+     - release_1_3.rst
+   * - release-9
+     - 1800941, clean clone, empty build folder
+     - ``make signoff SIGNOFF_CORES=8``, uninterrupted (177 min, 38 of them with its base detailed route stopped while release-8's ECO routed)
+     - +20.73 (func SS; +19.1 after the base detailed route, before the ECO), +290.7 (func FF)
+     - 0
+     - +7.20 (func FF), +12.2 (func SS), +12.9 (typical)
+     - 0
+     - 0 router violations, 453,520 um; DRC and LVS pass
+     - SIGNOFF PASS (28 pass); port skew 41.5 ps; IR VDD 0.83%, VSS 0.75% at 51.9 mW, sustained 0.784% and 0.7014% at 46.1 mW (release-7: 0.774% and 0.7010%); standard cells 23.84 mW; 32,627 instances, cell area 4,963 um2, SLVT 6.38%; 1,416 hold buffers (pt_in 576, header 242, stage 2 to 3 0, scan SI 104, other 494); own clock check fails (RAM clock lead in shift mode 45.1 ps at FF, under 50; runs/clocks_summary_release9.txt), so make signoff FAIL; every other own check and handoff-check pass
+     - release_1_3.rst
+   * - release-9-bars
+     - 1800941, release-9's folder and database
+     - ``signoff run --release -j 8`` with its own --out
+     - +20.73 (func SS)
+     - 0
+     - +7.20 (func FF)
+     - 0
+     - as release-9
+     - SIGNOFF PASS (29 pass, the record check among them against release-9's recorded figures; not applicable: frozen, antenna, rebuilt, levels, faults). Release 1.3 is not declared (release_1_3.rst)
+     - release_1_3.rst

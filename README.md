@@ -17,6 +17,13 @@ passed (`make signoff: PASS`). The clone was brought forward during the run, bef
 changed stage ran, and `make signoff` ran a second time from the touch-up on
 (Release 1.2 below, runs/eco_touch_up.rst).
 
+Release 1.3, which meets hold by a planned clock arrival instead of delay chains, is not
+declared yet. Of two uninterrupted clean-clone runs, release-9 (1800941) gives SIGNOFF PASS
+with 1,416 hold buffers (release-7: 6,290), 23.84 mW of standard-cell power (27.33 mW),
+setup +20.7 ps and hold +7.2 ps, but its own clock check fails on the RAM clock lead in
+shift mode and its sustained-workload drop is 0.01 points over release-7's (Release 1.3
+work below, runs/release_1_3.rst).
+
 ## Targets and results
 
 Figures come from the release run (release-7, d54e796) unless the row names another run (runs/README.rst).
@@ -95,6 +102,30 @@ Release 1.1 (c9459e3, release-4) gave SIGNOFF PASS with the own clock check fail
 two pins (60.2 ps); release 1.0 (0a2a45c, release-3) gave SIGNOFF FAIL on slack alone
 (runs/release_1_0.rst).
 
+## Release 1.3 work
+
+| Item | Value |
+|---|---|
+| Change | A clock arrival plan built into the tree (Estoril-RRT specification, Clock tree, Clock arrival plan): the edge columns on short branches of BUFx8 repeaters, delayed to their plan within the port window; the header input gates moved toward their plan; hold repair with HB2xp67 to HB4xp67 to the ECO's 8 ps margin; scan chains ordered by clock branch; touch-up margins from release-7's slack |
+| Runs | release-8 (c21b7f8) and release-9 (1800941): `make signoff SIGNOFF_CORES=8`, each uninterrupted, in a clean clone with an empty build folder (134 and 177 minutes) |
+| Verdict | both SIGNOFF PASS with 28 groups; `make signoff: FAIL` on an own check in each (release-8: 1,805 hold buffers, over 1,500; release-9: RAM clock lead in shift mode 45.1 ps at FF, under 50). release-9's database also passes `signoff run --release` (runs/README.rst, release-9-bars) |
+| Trials | ten tree-stage trials and two to global route (runs/clock_plan.rst) |
+
+| Figure | Release-7 | Release-8 | Release-9 | Target |
+|---|---|---|---|---|
+| Hold buffers (pt_in / header / stage 2 to 3 / scan SI / other) | 6,290 (3,425 / 1,046 / 399 / 761 / 659) | 1,805 (885 / 242 / 0 / 152 / 526) | 1,416 (576 / 242 / 0 / 104 / 494) | at most 1,500 |
+| Standard-cell power, virus (hold buffers) | 27.33 mW (3.88) | 24.40 mW (0.85) | 23.84 mW (0.59) | at most 25.0 mW |
+| Setup at SS after the base detailed route | -33.8 ps | +12.6 ps | +19.1 ps | at least 0 |
+| Setup, SS (sign-off) | +6.032 ps, ``pt_in[367]`` to stage 1 | +2.642 ps, ``pt_in[350]`` to stage 1 | +20.73 ps, ``same_row_1_p3`` to ``b_p4[29]`` | at least +6.0 ps |
+| Hold, FF (sign-off) | +4.745 ps, stage 2 to stage 3 | +7.38 ps | +7.20 ps | at least +4.7 ps |
+| IR virus, VDD / VSS | 0.854% / 0.878% | 0.809% / 0.781% | 0.830% / 0.754% | no worse than release-7 |
+| IR sustained, VDD / VSS | 0.774% / 0.701% | 0.770% / 0.694% | 0.784% / 0.7014% | no worse than release-7 |
+| Stage 1 / stage 3 / header inputs from the mean, FF | +18.7 / +17.9 / +4.0 ps | +1.6 / -7.5 / -4.6 ps | -8.4 / -20.6 / -1.7 ps | plan -32 (window-bound) / -20 / -25 ps |
+| Instances, cell area | 37,440, 5,304 um2 | 33,021, 5,003 um2 | 32,627, 4,963 um2 | |
+
+Per-group power, worst paths, arrivals at SS and the ECO's and touch-up's changes are in
+runs/release_1_3.rst; the routed layout of release-9 is runs/layout_release9.png.
+
 ## Documents
 
 | Document | Contents |
@@ -123,7 +154,7 @@ make ci
 
 This is what `.ci/run` calls on a clean checkout. It runs `signoff run
 signoff/estoril_rrt.toml --only lock,design,bench,coverage,mutants`, the four-state reset
-check, the flow from RTL through global placement with its own checks (unconstrained
+check, the hold buffer count's own test, the flow from RTL through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected supplies), the
 floorplan and scan target check, and `signoff run --early` on the placed database.
 
@@ -139,7 +170,8 @@ Other targets:
 | `make signoff` | `make eco`, the whole `signoff run` with `--record`, the sustained workload's power and drop with the maps of both workloads under build/ir_maps, the own checks below on the final database and the hand-off views; fails if any fails |
 | `make signoff-record` | The whole `signoff run` with `--record`, which writes runs/signoff.csv |
 | `make ir-runs`, `make ir-maps` | Sign-off's power and ir groups for both workloads, and the drop maps, table and hot spots drawn from its own voltage files (runs/ir/) |
-| `make own-checks` | Four-state reset, scan flush through every chain, clock slew, skew, insertion and macro lead at every corner and mode, an early IR estimate from RTL activity, SLVT share, floorplan and scan targets |
+| `make own-checks` | Four-state reset, scan flush through every chain, clock slew, skew, insertion, macro lead and each planned register group's arrival at every corner and mode, an early IR estimate from RTL activity, SLVT share, hold buffers by class (at most 1,500), floorplan and scan targets |
+| `make hold-count`, `make hold-count-test` | Hold buffers by class in the final netlist (scripts/count_hold_buffers.py), and the count's own test on written netlists, two of which it must refuse (in CI) |
 | `make handoff` | Hand-off views under build/handoff: GDS, abstract LEF, netlist, SPEF, a Liberty timing model per corner, SDC; `make handoff-check` checks them |
 | `make picture` | The layout picture of the final database, runs/layout_routed.png |
 
@@ -159,16 +191,32 @@ touch-up (port skew, hold, setup, clock hold and slew steps); a tree stage that 
 from run to run; `make signoff` from a clean clone with SIGNOFF PASS, the own checks and
 the hand-off check all passing (release-7); the hand-off views and their check.
 
-Open (runs/eco_touch_up.rst):
+Open (runs/eco_touch_up.rst, runs/release_1_3.rst):
 
-- Release-7's clone was brought forward during the run and its touch-up ran twice; a
-  single uninterrupted `make signoff` of the head was not run.
+- Release 1.3 is not declared. Release-8 missed the hold buffer count (1,805) and the setup
+  target (+2.6 ps); release-9 meets those, the power and the hold targets but fails the own
+  clock check's RAM clock lead in shift mode (45.1 ps at FF against 50; func mode 55.5
+  ps), where OpenSTA clocks only the 2,101 ungated registers, most of them in the
+  pass-through columns that the plan puts ahead of the mean; and its sustained drop is
+  0.784% (VDD) and 0.7014% (VSS) against release-7's 0.774% and 0.7010%, at the same cells.
+  Two of the three attempts that the release allows before a target goes to the pending
+  list have been made.
+- The plan's aims at FF are not all reached: stage 1 lies at -8.4 ps (aim -32, bound by the
+  port window at SS in the tree stage's estimate, and routed about 10 ps later than
+  estimated), and the header input buffers at -1.7 ps (plan -25: the repeaters and leaf
+  splits after the gate balance add delay back). Stage 3 is at -20.6 ps (plan -20).
+- Each ``pt_in`` bit still carries one HB4xp67 (576), and the header inputs 242. Delay
+  cells as those ports' input buffers (``ESTORIL_PORT_DELAY_CELLS``, off) cut the count at
+  global route to 961 in a trial, but were not routed (runs/clock_plan.rst, tree-K and
+  tree-L).
+- The column feeds hop from channel to channel counted from the tree root's place, which
+  the tree builder chooses: a 39 um shift of the root gave the east feed four hops in one
+  trial (tree-J).
 - The ECO's repair does not foresee the slew that its full reroute gives a net of about
-  100 loads; the touch-up mends it by threshold swaps, with 2 ps to spare on release-7. A
-  fanout limit in the flow's constraints, so that such a net is split before routing, was
-  not tried.
-- Register skew at SS is 112 ps (release-4: 98 ps); the ECO and the touch-up keep hold
-  and port skew within their bounds, but the tree itself was not rebalanced.
+  100 loads; the touch-up mends it by threshold swaps. A fanout limit in the flow's
+  constraints was not tried.
+- Register skew at SS is 114 to 117 ps outside the planned groups (release-7: 112 ps); the
+  tree itself was not rebalanced.
 
 Not done: a hand-built clock trunk with spines along the RAM band, clock gates placed at
 the centre of their registers, and a second clock gate where a gate's registers span the
