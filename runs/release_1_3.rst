@@ -248,7 +248,12 @@ What was not met, and why
 - Release-9's sustained drop: 0.784% on VDD and 0.7014% on VSS against 0.774% and 0.7010%,
   at the same cells as release-7 (``macro_clock_pin_5`` at 69.8, 123.9 um, and
   ``clkbuf_4_2__f_clk_core_regs`` at 149.9, 124.2 um), while the block draws 1.8 mW less.
-  Its cause was not found in this session.
+  From sign-off's sustained per-instance power and the final databases' cell centres, the
+  cells within 30 um of the VDD hot spot draw 0.318 mW in release-9 against 0.282 mW in
+  release-7 (within 15 um: 0.150 against 0.132 mW; the RAM clock branch's buffers are the
+  same, and the difference is in the channel's tree repeaters and wire buffers), while
+  within 15 um of the VSS hot spot they draw 0.573 against 0.607 mW. The drop follows the
+  local current; which placement change put the extra cells there was not traced.
 - ``signoff run --release`` (its own --out) on release-9's database gave SIGNOFF PASS with
   29 groups, the record check among them against release-9's own recorded figures (runs
   table, release-9-bars). Release-9's recorded figures are not committed, since release
