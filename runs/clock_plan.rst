@@ -156,6 +156,14 @@ west column 8 to 10 ps later at FF than the tree stage's estimate, and its ECO t
 earlier at FF after routing than tree-K, which the window at SS allows only with a feed
 that scales between the corners like the tree and an allowance for the routing shift.
 
+A last tree-stage trial, tree-M (the head's working tree, release-9's placement), tapped the
+macro and column branches on the clock port's own net (``MACRO_CLOCK_TAP=clk_core`` on the
+make command line; the column builder learnt to start a feed at the port's pin for it), to
+raise the RAM clock lead that release-9's own clock check found short in shift mode. The
+lead at FF rose to 64.7 ps (release-9's tree stage: about 50), but the tree's mean arrival
+rose to 249.0 ps at FF and 430.3 ps at SS (release-9's tree stage: about 214 and 362), the
+repair added 1,765 cells and setup at SS fell to +20.6 ps. Not adopted.
+
 What the trials show:
 
 - A feed of few large buffers and long wires scales less between the corners than the

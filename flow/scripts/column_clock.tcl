@@ -34,7 +34,14 @@ foreach iterm [$tap getITerms] {
     set tap_driver [$iterm getInst]
   }
 }
-lassign [$tap_driver getLocation] tap_x tap_y
+if { $tap_driver ne "" } {
+  lassign [$tap_driver getLocation] tap_x tap_y
+} else {
+  # A tap on the clock port's own net starts at the port's pin
+  set pin_box [[lindex [[lindex [$tap getBTerms] 0] getBPins] 0] getBBox]
+  set tap_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set tap_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+}
 set tap_x [expr { double($tap_x) / $dbu }]
 set tap_y [expr { double($tap_y) / $dbu }]
 
