@@ -12,6 +12,8 @@ LEAD=50
 MACROS=14
 PARASITICS=placement
 JOBS=3
+FREE_SCAN_EN=1
+MODES="func shift"
 RUN_SECONDS=${CLOCKS_TIMEOUT:-900}
 declare -A SPEF=()
 
@@ -31,6 +33,9 @@ usage: scripts/check_clocks.sh [options]
   --parasitics placement|global_routing
                              estimate where no SPEF is given (default placement)
   --jobs N                   openroad sessions at a time, one thread each (default 3)
+  --mode func|shift          check one mode only (default both)
+  --hold-scan-en             keep shift mode's case analysis on scan_en for the clock figures,
+                             so that OpenSTA leaves the gated registers unclocked (the check's own test)
 EOF
 }
 
@@ -44,6 +49,8 @@ while [ $# -gt 0 ]; do
     --spef) SPEF[${2%%=*}]=${2#*=}; shift 2 ;;
     --parasitics) PARASITICS=${2:?}; shift 2 ;;
     --jobs) JOBS=${2:?}; shift 2 ;;
+    --hold-scan-en) FREE_SCAN_EN=0; shift ;;
+    --mode) MODES=${2:?}; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -52,6 +59,10 @@ for number in "$SLEW_LIMIT" "$LEAD"; do
   [[ $number =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "not a number of picoseconds: $number"
 done
 [[ $JOBS =~ ^[1-3]$ ]] || fail "--jobs must be 1 to 3"
+case "$MODES" in
+  "func shift"|func|shift) ;;
+  *) fail "unknown --mode $MODES" ;;
+esac
 case "$PARASITICS" in
   placement|global_routing) ;;
   *) fail "unknown --parasitics $PARASITICS" ;;
@@ -86,15 +97,20 @@ run_session() {
   local dir=$OUT/${mode}_$corner
   rm -rf "$dir"
   mkdir -p "$dir"
+  # Shift mode holds scan_en, and with it every clock gate's SE pin, at 1
+  local free=""
+  if [ "$mode" = shift ] && [ "$FREE_SCAN_EN" = 1 ]; then
+    free=scan_en
+  fi
   CLOCKS_ODB=$OUT/checked.odb CLOCKS_SDC=constraints/$mode.sdc CLOCKS_MODE=$mode CLOCKS_CORNER=$corner \
     CLOCKS_OUT=$dir CLOCKS_SLEW_LIMIT_PS=$SLEW_LIMIT CLOCKS_LEAD_PS=$LEAD CLOCKS_MACROS=$MACROS \
-    CLOCKS_PARASITICS=$PARASITICS CLOCKS_SPEF=${SPEF[$corner]:-} \
+    CLOCKS_PARASITICS=$PARASITICS CLOCKS_SPEF=${SPEF[$corner]:-} CLOCKS_FREE_PORTS=$free \
     timeout "$RUN_SECONDS" openroad -exit -no_init -threads 1 scripts/check_clocks.tcl > "$dir/run.log" 2>&1
   local status=$?
   echo "check_clocks: $mode $corner finished (exit $status, log $dir/run.log)"
 }
 sessions=()
-for mode in func shift; do
+for mode in $MODES; do
   for corner in slow fast typical; do
     sessions+=("$mode $corner")
   done
@@ -132,7 +148,7 @@ for session in "${sessions[@]}"; do
   while read -r kind rest; do
     case "$kind" in
       ROW) rows+=("$rest"); found=$((found + 1)) ;;
-      WORST|KINDS|PARASITICS) details+=("$kind $rest") ;;
+      WORST|KINDS|PARASITICS|FREED) details+=("$kind $rest") ;;
       GROUP) groups+=("$rest"); grouped=$((grouped + 1)) ;;
       FAIL) reasons+=("$rest") ;;
       END) ;;

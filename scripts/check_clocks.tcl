@@ -75,6 +75,30 @@ source $sdc_file
 set_propagated_clock [all_clocks]
 write_sdc $out_dir/constraints.sdc
 
+# Take the SDC's mean arrival, which the port budgets use, as read
+foreach clock_name $clock_names {
+  set budget_mean($clock_name) [mean_clock_arrival $clock_name]
+}
+
+# Free the ports that hold the clock gates open
+# In shift mode the SDC holds scan_en at 1, and with it the SE pin of every
+# ICG. The gates then pass the clock, but OpenSTA passes no edge through an
+# ICG whose SE is held at 1, so in release-9's shift mode 4,631 of the 6,732
+# registers had no arrival and the figures (the mean, the skew and the macro
+# lead) were taken over the 2,101 ungated registers alone. scan_en reaches
+# the clock network only at the gates' SE pins, which do not change the
+# gates' clock arcs, so the clock figures are taken with its case analysis
+# removed. Every register must then have an arrival.
+set freed [expr {[info exists ::env(CLOCKS_FREE_PORTS)] ? $::env(CLOCKS_FREE_PORTS) : ""}]
+foreach port_name $freed {
+  set port [get_ports -quiet $port_name]
+  if {$port eq ""} {
+    error "check_clocks: no port $port_name to free"
+  }
+  unset_case_analysis $port
+  say "case analysis removed from $port_name for the clock figures"
+}
+
 # Find the slew limit of this corner
 # Only the SDC's own set_max_transition binds at slow and fast, at the
 # design level or on clock paths.
@@ -308,7 +332,7 @@ foreach pin $register_pins {
   }
 }
 if {$unclocked} {
-  say "$unclocked register clock pins are reached by no propagated clock"
+  lappend failures "$unclocked of [llength $register_pins] register clock pins are reached by no propagated clock in $mode mode"
 }
 set macro_rows {}
 set unreached {}
@@ -331,10 +355,6 @@ if {[llength $unreached]} {
   lappend failures "no clk_core arrival at [llength $unreached] of [llength $macro_pins] macro clock pins, first [lindex $unreached 0]"
 }
 
-# Compare with the mean that the port budgets use
-foreach clock_name $clock_names {
-  set budget_mean($clock_name) [mean_clock_arrival $clock_name]
-}
 
 # Judge slew
 foreach clock_name $clock_names {
@@ -430,6 +450,7 @@ foreach {group plan} $group_plan {
     [expr {$high - $core_mean}] [expr {$high - $low}] [string map {" " _} $plan]]
 }
 puts $stream "PARASITICS $mode $corner $parasitics"
+puts $stream "FREED $mode $corner [expr {$freed eq "" ? "none" : $freed}]"
 foreach failure $failures {
   puts $stream "FAIL $mode $corner $failure"
 }
