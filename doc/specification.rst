@@ -636,8 +636,10 @@ otherwise put the macros on a tree of their own, so their clock pins are disconn
 before the tree is built and connected to their branch afterwards.
 
 The macro branch taps the tree's root net, splits in the cache channel and runs west and
-east along the RAM clock pin row, with a buffer beside every macro clock pin. Its long nets
-are routed at double width and spacing, which halves their resistance. Clock gates whose
+east along the RAM clock pin row, with a buffer beside every macro clock pin. The two pin
+buffers of a channel stand two rows above and two rows below the pin row, so that they draw
+from different rail segments (see Power grid and IR drop). Its long nets are routed at
+double width and spacing, which halves their resistance. Clock gates whose
 registers come more than 15 ps after the mean are moved up the tree, at most six onto any
 one net. The pass-through columns get branches of their own, built to the clock arrival
 plan below.
@@ -746,12 +748,12 @@ skew outside the plan.
 Release-9 (1800941; record *Release 1.3 attempts*) placed stage 1 at -8.4 ps from the mean at FF
 and -19.8 ps at SS, stage 3 at -20.6 and -37.5 ps, the header input buffers at -1.7 and
 -5.8 ps and stage 2 at -7.1 and -6.3 ps. Routing put the columns about 10 ps later at FF
-than the tree stage's estimate. The plan has two costs that this release did not settle.
-The ungated registers, most of them in the columns, are all that OpenSTA clocks in shift
-mode, so an early column also takes that mode's mean arrival earlier, and with it the RAM
-clock lead there (45.1 ps at FF in release-9, against 55.5 ps in func mode). And the
-header gates, moved up the tree by the gate balance, come back near the mean once the
-repeaters and leaf splits that follow it are built.
+than the tree stage's estimate. The header gates, moved up the tree by the gate balance, come
+back near the mean once the repeaters and leaf splits that follow it are built. In shift
+mode OpenSTA clocks only the ungated registers, most of them in the columns, so release-9's
+own clock check read a shift-mode mean that the early columns pulled down, and a RAM clock
+lead there of 45.1 ps at FF against 55.5 ps in func mode; the check now counts every
+register in both modes (see RAM clock lead).
 
 Hold repair mends what the plan leaves with the kit's hold buffers ``HB2xp67`` to
 ``HB4xp67``. In the LVT Liberty at FF (10 ps input slew, 1.44 fF load), an ``HB4xp67`` gives
@@ -783,6 +785,23 @@ lead adds to the hold slack, so 50 ps at FF leaves about 20 ps for the 5% derate
 branches below their split and for wire. A lead built as 50 ps at SS would shrink to about
 25 ps at FF and leave the inputs failing, because clock delays scale by about two between
 the corners.
+
+The own clock check (``scripts/check_clocks.sh``) measures the lead as the mean arrival of
+all registers less each macro clock pin's arrival, midway between early and late arrival,
+in both modes at every corner, and judges it at FF. In shift mode the SDC holds
+``scan_en``, and with it the SE pin of every clock gate, at 1: the gates then pass the
+clock, but OpenSTA passes no edge through an ICG whose SE is held at 1, and release-9's
+check took that mode's mean over the 2,101 ungated registers alone (lead 45.1 ps at FF,
+against 55.5 ps in func mode). ``scan_en`` reaches the clock network only at the gates' SE
+pins, which do not change the gates' clock arcs (in release-9's final netlist it drives,
+through 190 buffers, the SE pins of the 71 gates and of the 6,782 scan flops and nothing
+else), so the check takes the clock figures of shift mode with its case analysis removed,
+and fails on any register that no clock reaches.
+
+The lead is not raised further. The RAMs' clock to output at FF is short, so the lead also
+takes hold slack from the RAM outputs: one more tree stage ahead of every register path
+(trial tree-P1, runs/clock_plan.rst) raised the lead by 20 ps at FF and added 187 hold
+buffers between the RAM outputs and the lanes' ``address_p3`` registers.
 
 Setup pays for the lead. A path from a register into a RAM at SS has 1,111 - 30 - 50 - 100
 ps, less the flop's clock to output of about 60 ps, or about 870 ps. The longest is the P1
@@ -874,6 +893,15 @@ spacing. The grid therefore has:
 A what-if analysis of that grid on release-2's database with the virus run's instance power
 gave 0.85% on VDD and 0.86% on VSS. These figures rest on the typical-only memory views and
 the fixed macro power, so they are estimates.
+
+Under the sustained workload, where the pass-through draws less, the worst drop of both
+rails lay on the RAM clock pin row in release-9: VDD beside the west side repeater of the
+macro branch and the two pin buffers of its channel (0.784%), VSS beside the cache
+channel's pin buffers and a tree buffer (0.701%). The pin buffers of a channel therefore
+stand two rows above and two rows below the pin row. The grid what-if analysis
+(``tests/ir/grid_whatif.tcl``) of release-9's database with the pin buffers so moved gave
+0.58% on VDD and 0.66% on VSS; moving the side repeaters off the row as well gave no more
+and cost RAM clock lead (runs/clock_plan.rst).
 
 Power-virus workload
 ~~~~~~~~~~~~~~~~~~~~

@@ -185,3 +185,129 @@ What the trials show:
 - A delay cell as the port buffer of a zero-minimum-delay input takes the place of a
   BUFx2 and a hold buffer (tree-J: pt_in 291 and header 119 hold buffers against about
   576 and 242). It was not run through routing.
+
+
+Third attempt: the RAM clock lead and the pin row's drop
+--------------------------------------------------------
+
+Release-9 missed two targets: the own clock check's RAM clock lead in shift mode (45.1 ps
+at FF) and the sustained workload's drop (VDD 0.784%, VSS 0.7014%). Tree-stage trials
+from release-8's placed database with bacea34's working tree plus the change named (4
+threads; trial tree-P0, bacea34 unchanged, repeated release-9's tree stage: lead 50.1 ps at
+FF, 1,324 cells added). The lead is the flow's figure at the tree stage, the least of the
+16 macro clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Mean arrival, SS / FF
+     - Lead at FF
+     - Cells added
+     - Setup at SS after repair
+   * - tree-P0
+     - none
+     - 362.0 / 214.0 ps
+     - 50.1 ps
+     - 1,324
+     - +36.1 ps
+   * - tree-P1
+     - one BUFx24 ahead of every register path: on the port's net ahead of the register
+       tree's delay buffers, and on the root net ahead of everything but the macro split
+     - 390.9 / 231.6 ps
+     - 70.7 ps
+     - 1,575 (other 622 against 417: 199 on RAM outputs to ``address_p3``, against 12)
+     - +21.4 ps
+   * - tree-P2
+     - as P1 with BUFx12
+     - 391.8 / 230.4 ps
+     - 72.3 ps
+     - 1,624
+     - +21.0 ps
+   * - tree-P3
+     - macro branch from its own BUFx24 at the clock pin, repeaters at most 60 um apart to
+       the split
+     - 373.9 / 217.5 ps
+     - 36.9 ps
+     - 1,362
+     - +22.2 ps
+   * - tree-Q1
+     - split and side repeaters 15 um below the pin row, pin buffers 1.08 um above and
+       below it
+     - 361.0 / 213.4 ps
+     - 47.7 ps
+     - 1,319
+     - +37.4 ps
+   * - tree-Q2
+     - side repeaters 15 um below the pin row, pin buffers 1.08 um above and below it
+     - 362.0 / 214.0 ps
+     - 41.0 ps
+     - 1,319
+     - +36.1 ps
+   * - tree-Q3
+     - pin buffers 1.08 um above and below the pin row
+     - 362.0 / 214.0 ps
+     - 48.3 ps
+     - 1,324
+     - +36.1 ps
+   * - tree-Q4
+     - pin buffers 0.54 um above and below the pin row (adopted, 2053386)
+     - 362.0 / 214.0 ps
+     - 49.4 ps
+     - 1,324
+     - +36.1 ps
+
+A later register tree raises the lead (tree-P1, tree-P2), but the RAMs' clock to output at FF
+is short, and the 20 ps gained cost 187 hold buffers on the RAM outputs to the lanes'
+``address_p3`` registers; the lead was already near the balance between RAM inputs and
+outputs. A macro branch of its own from the clock pin (tree-P3) takes three BUFx24 stages
+to reach the split, one more than the tree's root path. Neither was adopted.
+
+The shift-mode lead was not the tree's: OpenSTA passes no edge through an ICG whose SE is
+held at 1, so the own clock check took shift mode's mean over the 2,101 ungated registers
+alone, 1,728 of them in the columns that the plan puts ahead of the mean, and said so only
+in a log line. The check now takes the clock figures of shift mode with ``scan_en``'s case
+analysis removed, since ``scan_en`` reaches the clock network only at the gates' SE pins,
+and it fails on any register that no clock reaches. On release-9's database its shift
+rows then equal its func rows (lead 55.5 ps at FF), and ``check-clocks-gates-fail``, which
+keeps the case analysis, fails on 4,631 unclocked registers and a lead of 45.1 ps
+(runs/clocks_gates_fail_release9.txt).
+
+The sustained workload's worst drop of both rails lay on the RAM clock pin row, the VDD one
+beside the west side repeater and the two pin buffers of its channel, the VSS one beside
+the cache channel's pin buffers and a tree buffer. The grid what-if analysis
+(``tests/ir/grid_whatif.tcl``, release-9's database with cells moved and its sustained
+instance power; the unmoved database gives sign-off's 0.784% and 0.701%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - What-if
+     - Cells moved
+     - VDD
+     - VSS
+   * - W1
+     - west side repeater 15.12 um down
+     - 0.59%
+     - 0.70%
+   * - W3, W4
+     - west side repeater and split 15.12 um down (W4: split up)
+     - 0.59%
+     - 0.70% (W3: 0.695%)
+   * - W5, W6
+     - as W3, with the pin buffers 1.08 (W6: 2.16) um above and below the pin row
+     - 0.56%
+     - 0.66%
+   * - W7
+     - pin buffers 1.08 um above and below the pin row
+     - 0.56%
+     - 0.66%
+   * - W10
+     - pin buffers 0.54 um above and below the pin row (tree-Q4)
+     - 0.58%
+     - 0.66%
+
+W5 with the virus's instance power gave 0.70% and 0.74% (release-9: 0.830% and 0.754%).
+Moving the repeaters cost lead (tree-Q1, tree-Q2) and moving the pin buffers alone gave the same
+drop, so the flow staggers the pin buffers by two rows only.
