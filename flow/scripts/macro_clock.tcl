@@ -10,7 +10,6 @@ set dbu [$block getDbUnitsPerMicron]
 set repeater [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set pin_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set file_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set ::macro_pin_stagger_um 0.54
 
 proc clock_buffer { name master x y input } {
   set block [ord::get_db_block]
@@ -95,24 +94,12 @@ if { $tap == "NULL" } {
 set split [clock_buffer macro_clock_split $repeater $channel_x $pin_row $tap]
 
 # Buffer each RAM pin beside it
-# The two pin buffers of a channel stand two rows above and two rows below
-# the pin row, so that they draw from different rail segments (Estoril-RRT
-# specification, Power grid and IR drop). On release-9's database, with its
-# sustained-workload power, the worst drop of each rail sat on the pin row:
-# VDD beside the west repeater and the two pin buffers of its channel
-# (0.784%), VSS beside the cache channel's pin buffers and a tree buffer
-# (0.701%). The grid what-if analysis (tests/ir/grid_whatif.tcl) of that
-# database with the pin buffers 0.54 um up and down gave 0.58% and 0.66%
-# (1.08 um: 0.56% and 0.66%, but 1.5 ps less RAM clock lead at FF).
 set count 0
 proc pin_buffers { group input } {
   upvar count count pin_buffer pin_buffer
   set block [ord::get_db_block]
-  set side 1
   foreach ram $group {
     lassign $ram x y inst_name pin_name
-    set y [expr { $y + $side * $::macro_pin_stagger_um }]
-    set side [expr { -$side }]
     set net [clock_buffer "macro_clock_pin_$count" $pin_buffer $x $y $input]
     [[$block findInst $inst_name] findITerm $pin_name] connect $net
     incr count
