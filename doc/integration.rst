@@ -157,18 +157,37 @@ block's insertion delay, which the timing models carry as clock-tree-path arcs o
 ``clk_core`` and ``clk_ring``. The models' port arcs refer to the clock pins and include
 that delay. Balance your clock tree against these arcs.
 
-The release database gives these clock figures (own clock check with the final SPEF, and
-sign-off's port skew). Insertion is the mean register arrival from the clock pin, and
-skew is the spread of the register arrivals.
+The release database (release-11, 43fcc14) gives these clock figures (own clock check
+with the final SPEF, and sign-off's port skew). Insertion is the mean register arrival
+from the clock pin, and skew is the spread of the register arrivals.
 
 =======  ==================  ===============  ==========  ===================================
 Corner   ``clk_core``        ``clk_core``     Port skew   ``clk_ring``
          insertion           register skew                insertion, skew
 =======  ==================  ===============  ==========  ===================================
-SS       363.9 ps            98.2 ps          41.8 ps     64.7 ps, 2.4 ps
-TT       272.8 ps            72.2 ps          33.6 ps     47.5 ps, 2.3 ps
-FF       220.5 ps            62.6 ps          28.9 ps     37.7 ps, 2.2 ps
+SS       348.9 ps            119.4 ps         41.5 ps     64.4 ps, 2.4 ps
+TT       259.6 ps            87.8 ps          33.5 ps     47.4 ps, 2.2 ps
+FF       208.6 ps            69.2 ps          27.7 ps     37.6 ps, 2.1 ps
 =======  ==================  ===============  ==========  ===================================
+
+The registers on the data ports are clocked by a plan, not at the mean (*Estoril-RRT
+specification*, Clock arrival plan). Their mean arrival from the mean of all registers,
+in ps:
+
+=============================================  =======  =======  =======
+Register group                                 SS       TT       FF
+=============================================  =======  =======  =======
+Pass-through stage 1 (captures ``pt_in``)      -19.8    -12.6    -8.4
+Header input buffers (``s_req_tdata``,         -5.8     -3.5     -1.7
+``s_rsp_tdata``)
+Pass-through stage 3 (drives ``pt_out``)       -37.5    -26.5    -20.6
+=============================================  =======  =======  =======
+
+Every group lies within the port window, so the budgets below hold as written. Stage 3
+launches up to 40 ps ahead of the mean at SS, so ``pt_out`` changes that much earlier
+after the clock edge than a register at the mean would make it; the timing models carry
+each register's own arrival, and your hold check at the register that captures ``pt_out``
+reads it from them.
 
 Port skew is the largest distance of a port register's clock arrival from the mean, which
 must stay within 5% of the period (55.6 ps). The port paths meet their budgets at every

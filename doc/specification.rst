@@ -636,10 +636,8 @@ otherwise put the macros on a tree of their own, so their clock pins are disconn
 before the tree is built and connected to their branch afterwards.
 
 The macro branch taps the tree's root net, splits in the cache channel and runs west and
-east along the RAM clock pin row, with a buffer beside every macro clock pin. The two pin
-buffers of a channel stand two rows above and two rows below the pin row, so that they draw
-from different rail segments (see Power grid and IR drop). Its long nets are routed at
-double width and spacing, which halves their resistance. Clock gates whose
+east along the RAM clock pin row, with a buffer beside every macro clock pin. Its long nets
+are routed at double width and spacing, which halves their resistance. Clock gates whose
 registers come more than 15 ps after the mean are moved up the tree, at most six onto any
 one net. The pass-through columns get branches of their own, built to the clock arrival
 plan below.
@@ -745,7 +743,8 @@ clock check reports every group's arrival against the mean in each mode and corn
 (``runs/clocks_summary.txt``), and the spread of the remaining registers is the register
 skew outside the plan.
 
-Release-9 (1800941; record *Release 1.3 attempts*) placed stage 1 at -8.4 ps from the mean at FF
+Release-9 (1800941; record *Release 1.3 attempts*), which release-11, the release 1.3
+run, repeats figure for figure, placed stage 1 at -8.4 ps from the mean at FF
 and -19.8 ps at SS, stage 3 at -20.6 and -37.5 ps, the header input buffers at -1.7 and
 -5.8 ps and stage 2 at -7.1 and -6.3 ps. Routing put the columns about 10 ps later at FF
 than the tree stage's estimate. The header gates, moved up the tree by the gate balance, come
@@ -796,7 +795,9 @@ against 55.5 ps in func mode). ``scan_en`` reaches the clock network only at the
 pins, which do not change the gates' clock arcs (in release-9's final netlist it drives,
 through 190 buffers, the SE pins of the 71 gates and of the 6,782 scan flops and nothing
 else), so the check takes the clock figures of shift mode with its case analysis removed,
-and fails on any register that no clock reaches.
+and fails on any register that no clock reaches. Sign-off, which times the gated
+registers in shift mode, gives the same mean arrival in both modes (release-9: 348.9 ps
+at SS and 208.6 ps at FF).
 
 The lead is not raised further. The RAMs' clock to output at FF is short, so the lead also
 takes hold slack from the RAM outputs: one more tree stage ahead of every register path
@@ -895,13 +896,17 @@ gave 0.85% on VDD and 0.86% on VSS. These figures rest on the typical-only memor
 the fixed macro power, so they are estimates.
 
 Under the sustained workload, where the pass-through draws less, the worst drop of both
-rails lay on the RAM clock pin row in release-9: VDD beside the west side repeater of the
-macro branch and the two pin buffers of its channel (0.784%), VSS beside the cache
-channel's pin buffers and a tree buffer (0.701%). The pin buffers of a channel therefore
-stand two rows above and two rows below the pin row. The grid what-if analysis
-(``tests/ir/grid_whatif.tcl``) of release-9's database with the pin buffers so moved gave
-0.58% on VDD and 0.66% on VSS; moving the side repeaters off the row as well gave no more
-and cost RAM clock lead (runs/clock_plan.rst).
+rails lies on the RAM clock pin row: in release-9, VDD beside the west side repeater of
+the macro branch and the two pin buffers of its channel (0.784%), VSS beside the cache
+channel's pin buffers and a tree buffer (0.701%), against release-7's 0.774% and 0.7010% at
+the same cells. The grid what-if analysis (``tests/ir/grid_whatif.tcl``) of release-9's
+database with the pin buffers of each channel moved two rows above and two rows below the
+pin row gave 0.58% on VDD and 0.66% on VSS. Built into the flow (release-10, 2053386),
+that move changed the global route: the base detailed route then left setup at -7.6 ps at
+SS (release-9: +19.1 ps) and the macro branch's split-to-west net with 62.4 ps of slew at
+typical, and the RAM clock lead at FF fell to 48.1 ps (own clock check, before the ECO).
+The branch therefore stays as in release-9, and the sustained drop stays an open item of
+release 1.3 (README, Status).
 
 Power-virus workload
 ~~~~~~~~~~~~~~~~~~~~

@@ -541,3 +541,43 @@ macro is an estimate.
      - as release-9
      - SIGNOFF PASS (29 pass, the record check among them against release-9's recorded figures; not applicable: frozen, antenna, rebuilt, levels, faults). Release 1.3 is not declared (release_1_3.rst)
      - release_1_3.rst
+   * - tree-P0 to tree-Q4
+     - working trees of bacea34 and 2053386, release-8's placement
+     - Tree stage alone (``do-4_1_cts``), eight trials of the register tree's depth, the macro branch's tap and the macro pin buffers' rows; grid what-ifs W1 to W10 on release-9's database
+     - +21.0 to +37.4 (after the stage's repair)
+     - 0
+     - +5.3 to +14.1 (SS, after the stage's repair)
+     -
+     -
+     - 1,319 to 1,624 cells added by the stage's repair; RAM clock lead at FF 36.9 to 72.3 ps (tree-P0: 50.1)
+     - clock_plan.rst
+   * - release-10
+     - 2053386, clean clone, empty build folder
+     - ``make signoff SIGNOFF_CORES=8`` from 00:50, stopped at 02:41 in the ECO's detailed route to free memory for release-11
+     - -7.6 (func SS after the base detailed route, before the ECO; ``u_context.b_p4[29]``)
+     - -14.0
+     - -25.1 (SS), -6.9 (FF), before the ECO
+     - 0
+     -
+     - RAM clock lead 48.1 ps at FF and 3 tree pins over 60 ps at typical (own clock check, func mode, routed base database with its extracted parasitics); not signed off
+     - clock_plan.rst
+   * - release-11
+     - 43fcc14, clean clone, empty build folder
+     - ``make signoff SIGNOFF_CORES=8``, uninterrupted (171 min): flow, ECO, touch-up, recorded sign-off, sustained IR, own checks, hand-off views
+     - +20.73 (func SS; +19.1 after the base detailed route, before the ECO), +290.7 (func FF)
+     - 0
+     - +7.20 (func FF), +12.2 (func SS), +12.9 (typical)
+     - 0
+     - 0 router violations, 453,520 um; DRC and LVS pass
+     - SIGNOFF PASS (28 pass); every sign-off figure but the RTL simulation's run time equal to release-9's; own clock check passes (RAM clock lead 55.5 ps at FF in both modes); 1,416 hold buffers; make signoff PASS; runs/signoff.csv. Release 1.3
+     - release_1_3.rst
+   * - release-11-bars
+     - 43fcc14, release-11's folder and database
+     - ``signoff run --release -j 6`` with its own --out
+     - +20.73 (func SS)
+     - 0
+     - +7.20 (func FF)
+     - 0
+     - as release-11
+     - SIGNOFF PASS (29 pass, the record check among them against release-11's recorded figures in runs/signoff.csv; not applicable: frozen, antenna, rebuilt, levels, faults). Release 1.3
+     - release_1_3.rst

@@ -252,7 +252,7 @@ FF, 1,324 cells added). The lead is the flow's figure at the tree stage, the lea
      - 1,324
      - +36.1 ps
    * - tree-Q4
-     - pin buffers 0.54 um above and below the pin row (adopted, 2053386)
+     - pin buffers 0.54 um above and below the pin row (2053386, release-10; taken back in 43fcc14)
      - 362.0 / 214.0 ps
      - 49.4 ps
      - 1,324
@@ -310,4 +310,18 @@ instance power; the unmoved database gives sign-off's 0.784% and 0.701%):
 
 W5 with the virus's instance power gave 0.70% and 0.74% (release-9: 0.830% and 0.754%).
 Moving the repeaters cost lead (tree-Q1, tree-Q2) and moving the pin buffers alone gave the same
-drop, so the flow staggers the pin buffers by two rows only.
+drop, so 2053386 moved the pin buffers by two rows only (tree-Q4).
+
+Release-10, the clean ``make signoff SIGNOFF_CORES=8`` of 2053386 (started 00:50), repeated
+tree-Q4's tree stage exactly (lead 49.4 ps at FF, 1,324 cells added), but the global route
+changed with the moved cells: the lead at FF read 50.4 ps there (release-9: 53.9 ps), and
+after the base detailed route the flow read setup at SS -7.6 ps (``u_context.b_p4[29]`` and
+``b_p4[61]``, 15.2 ps next; release-9: +19.1 ps) and a lead of 37.6 ps (release-9: 45.7
+ps). The own clock check on that routed database with its extracted parasitics (func mode)
+gave a lead of 48.1 ps at FF (release-9's final database: 55.5 ps) and three pins over 60
+ps of slew at typical, the worst 62.4 ps at the west side repeater's input, which the ECO's
+clock slew step would have mended with a buffer on the split-to-west net, later still.
+Release-10 was stopped at 02:41 in its ECO's detailed route, when the release run of
+43fcc14 reached its own base detailed route and the two would not have fitted in 47 GB
+together. 43fcc14 takes the pin buffers back to the pin row, so the head repeats release-9's
+flow.

@@ -1,8 +1,8 @@
 Static IR drop maps
 ===================
 
-The maps, summary.txt and hot_spots.txt in this folder come from release 1.2 (release-7,
-final database of d54e796). ``make signoff`` ran the virus workload's power and ir groups
+The maps, summary.txt and hot_spots.txt in this folder come from release 1.3 (release-11,
+final database of 43fcc14). ``make signoff`` ran the virus workload's power and ir groups
 in its recorded sign-off run and the sustained workload's with
 signoff/estoril_rrt_sustained.toml on the same database, and ``make ir-maps`` drew the
 maps from the two runs' ir/VDD.voltage.csv and ir/VSS.voltage.csv. The two configurations
@@ -48,6 +48,16 @@ so every figure here is an estimate.
      - 47.92 mW
      - 5.42 mV (0.774%)
      - 4.91 mV (0.701%)
+   * - release-11 (43fcc14), grid as release-3
+     - virus
+     - 51.87 mW
+     - 5.81 mV (0.830%)
+     - 5.28 mV (0.754%)
+   * - release-11 (43fcc14), grid as release-3
+     - sustained
+     - 46.13 mW
+     - 5.49 mV (0.784%)
+     - 4.91 mV (0.7014%)
 
 On release-3 the worst pins are hold buffers, on VDD in the channel between lanes 0 and 1
 (25.2, 102.3) and on VSS at the west pass-through column (3.8, 48.1), next to the VSS bump
@@ -60,8 +70,16 @@ On release-7 the worst VDD pin is a decap filler in the channel between lanes 0 
 (28.6, 98.0), where 98% of the 0.72 mW within 8 um is the pass-through bus, and the worst
 VSS pin a hold buffer in the same channel (25.2, 102.1); hot_spots.txt lists the next ones.
 
+On release-11 the worst VDD pin of both workloads lies on the RAM clock pin row in the
+channel between lanes 2 and 3 (69.9, 123.9), beside the macro branch's west side repeater
+and the two pin buffers of that channel, and the worst VSS pin on the same row in the cache
+channel (149.8, 124.2), beside its pin buffers and a tree buffer. Under the sustained
+workload both are a little over release-7's (0.784% against 0.774%, 0.7014% against
+0.7010%), which the release lists as open (signoff/pending). A grid what-if analysis with
+the pin buffers two rows off that row gave 0.58% and 0.66% (runs/clock_plan.rst).
+
 The rest of this record is the analysis of release-2 that chose the added straps. Its maps
-were replaced by release-3's, and those by release-7's.
+were replaced by release-3's, then release-7's, then release-11's.
 
 Release-2: drop and power
 -------------------------
