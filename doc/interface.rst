@@ -637,9 +637,8 @@ Resets
 
 A core reset alone returns every QP to its reset state, empties the pipeline, the input
 buffers and both output queues, clears the registers, the counters and a pending setup,
-and leaves the pass-through data bits running. The pass-through sideband bits (575 to
-512) read 0 from the first ``clk_core`` edge after the reset is asserted until three
-cycles after the synchronizer releases it. While the core is in reset or initializing,
+and leaves the pass-through running: ``pt_out`` equals ``pt_in`` of three ``clk_core``
+edges before in all 576 bits, before, during and after the reset. While the core is in reset or initializing,
 ``s_req_tready`` and ``s_rsp_tready`` are low and no record is offered. Register accesses
 are served from the release of the synchronizer on, but a QP setup waits until the
 initialization has finished (STATUS bit 1 stays high meanwhile).

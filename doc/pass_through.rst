@@ -5,7 +5,8 @@ The pass-through carries the packet buffer's 576-bit egress bus across Estoril-R
 the west edge to the east edge. Each bit enters on ``pt_in``, passes three registers on
 ``clk_core`` and leaves on ``pt_out`` (*Estoril-RRT specification*, Units). Bits 511 to 0
 are data and bits 575 to 512 are sideband (*Estoril-RRT interface*, Ports). The block
-neither decodes nor changes the bus, and the two groups differ only at reset.
+neither decodes nor changes the bus, and treats both groups alike. The registers take no
+reset: the bus is the packet buffer's, and a reset of the block does not stop it.
 
 
 Timing
@@ -15,10 +16,8 @@ Timing
 edge *k*, so the latency is exactly three ``clk_core`` cycles (*Estoril-RRT interface*,
 Latency). There is no handshake, and the bus never stalls.
 
-A core reset leaves the data bits running. The sideband bits read 0 on ``pt_out`` from the
-first ``clk_core`` edge after ``rst_core_n`` is asserted until three cycles after its
-synchronizer releases the reset (*Estoril-RRT interface*, Resets). A flag that must read 0
-while the block is in reset, such as a valid bit, therefore belongs in the sideband.
+This holds for all 576 bits through every reset: a core or ring reset of the block
+changes no bit of ``pt_out`` (*Estoril-RRT interface*, Resets).
 
 The block was closed with a budget of 600 ps outside it for ``pt_in`` and 600 ps for
 ``pt_out``, counted from the mean ``clk_core`` arrival at the block's registers

@@ -169,7 +169,6 @@ module estoril_rrt
   // Pass-through bus
   rrt_pass_through u_pass_through (
     .clk        (clk_core),
-    .rst_n_sync (rst_core_n_sync),
     .pt_in      (pt_in),
     .pt_out     (pt_out)
   );

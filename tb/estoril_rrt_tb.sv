@@ -137,6 +137,7 @@ module estoril_rrt_tb;
   logic [575:0] pt_stage [3];
   int           pt_filled = 0;
   longint       pt_checked = 0;
+  longint       pt_checked_in_reset = 0;
 
   // Record statistics
   int           seen_verdict [8];
@@ -318,7 +319,7 @@ module estoril_rrt_tb;
     end
   end
 
-  // Reset synchronizer reference, used for the pass-through sideband
+  // Reset synchronizer reference, used to count pass-through comparisons under reset
   always @(negedge rst_core_n) begin
     core_sync1 = 1'b0;
     core_sync2 = 1'b0;
@@ -520,7 +521,7 @@ module estoril_rrt_tb;
         fail("a port is ready or valid while rst_core_n is asserted");
     end
 
-    // Pass-through: pt_out at this edge holds pt_in of three edges before; sideband cleared under reset
+    // Pass-through: pt_out at this edge holds pt_in of three edges before, every bit, core resets included
     if (pt_filled >= 3) begin
       if (seen_pt_out !== pt_stage[2]) begin
         logic [575:0] difference;
@@ -530,11 +531,11 @@ module estoril_rrt_tb;
                        first_set(difference)));
       end
       pt_checked++;
+      if (!core_sync2) pt_checked_in_reset++;
     end
     pt_stage[2] = pt_stage[1];
     pt_stage[1] = pt_stage[0];
     pt_stage[0] = pt_in;
-    if (!core_sync2) for (int s = 0; s < 3; s++) pt_stage[s][575:512] = 64'h0;
     if (pt_filled < 3) pt_filled++;
     if (rst_core_n) begin
       core_sync2 = core_sync1;
@@ -2522,6 +2523,7 @@ module estoril_rrt_tb;
     stop_ring_loop();
     $display("reset: %0d register reads waited out a core reset", served_before_ready);
     require(first_cycle_req >= 6 && first_cycle_rsp >= 6, "headers on both ports in the first cycle after each core reset");
+    require(pt_checked_in_reset >= 36, "pass-through bits compared while the core reset or its synchronizer held the core");
 
     // Ring reset alone in traffic, then a register access in its first cycle
     for (int i = 0; i < 6; i++) begin
