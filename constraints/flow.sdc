@@ -81,11 +81,23 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 # Resets
 # Both resets assert asynchronously and are released through their own
 # synchronizer. They take no input delay, and their paths into registers
-# keep only the one-period bound and no hold check. Their gating of the
-# handshake outputs acts at once on assertion and is left untimed, because
-# no bound of one period fits within a 2.5 ns output budget.
+# keep only the one-period bound and no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to [all_registers]
+
+# Reset gating of the handshake outputs
+# rst_core_n forces s_req_tready, s_rsp_tready, m_dsc_tvalid and m_rpl_tvalid
+# low through an AND gate, without a clock edge. That path is bounded by one
+# core period, as the resets' paths into registers are, so that the outputs
+# fall no later than the registers behind them take the reset. The bound
+# counts from the reset pin and leaves the period less the output budget
+# inside the block (661 ps north, 611 ps south).
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n] \
+  -to [get_ports {s_req_tready s_rsp_tready m_dsc_tvalid m_rpl_tvalid}]
+# rst_ring_n forces ring_out_valid low the same way, and that path is left
+# unbounded here. Its output budget alone is 2.5 ns, more than the one core
+# period that a set_max_delay may give, and the asynchronous resets take no
+# input delay. The implementation constraints bound it by one ring period.
 
 # Clock crossing
 # The ring node's request and acknowledge pass two-flop synchronizers and its

@@ -11,6 +11,14 @@ source [file join [file dirname [info script]] flow.sdc]
 unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}] -to [all_registers]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+# Reset bounds
+# A port with only a minimum input delay starts no maximum path in OpenSTA, so
+# each reset takes a maximum of 0 as well, which keeps the one-period bounds of
+# the functional constraints in the flow's view. The gating of ring_out_valid,
+# which those leave unbounded, is then timed on clk_ring: one ring period less
+# its 2.5 ns output budget.
+set_input_delay {*}$core -max 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -max 0 [get_ports rst_ring_n]
 
 # Scan enable
 # The flow leaves scan_en free so that shift paths get hold repair. It only
