@@ -208,7 +208,8 @@ the *Estoril-RRT specification* and the *Estoril-RRT interface*.
        NO_MATCH.
      - Medium
      - The proxy keeps each QP at no more than ``SLOTS`` reads and atomics outstanding at
-       the requester, counted until the requester has its last response.
+       the requester, counted until the requester has completed it, which it does in PSN
+       order.
      - Message model (a variant with a deeper requester must fail); ``+test=retry`` records
        the NO_MATCH outcome of the case.
      - passes: make model (35c81ae) and bench function-3 (87a587f)

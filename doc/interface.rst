@@ -281,10 +281,10 @@ were granted.
        this descriptor
    * - 82
      - ``last``
-     - ``psn`` is the last PSN of the matched request
+     - ``psn`` is the last PSN of the matched request, 0 for NO_MATCH
    * - 83
      - ``atomic``
-     - The matched request is an atomic
+     - The matched request is an atomic, 0 for NO_MATCH
    * - 91:84
      - ``syndrome``
      - From the response
@@ -370,8 +370,8 @@ verdict NEW until the descriptor that retires it has left the tracker.
 
 The proxy must keep every QP at no more than ``SLOTS`` reads and atomics outstanding at the
 requester, for example through the responder resources that it advertises. A read or
-atomic counts there until the requester has its last response, not until its slot retires,
-because the retry of a request whose slot has been written again gets NO_MATCH. With that
+atomic counts there until the requester has completed it, which it does in PSN order, not
+until its slot retires, because the retry of a request whose slot has been written again gets NO_MATCH. With that
 bound a NEW request never finds a full window, except in the one case of the table below
 (Where headers meet). The proxy drops a request that gets OVERFLOW.
 
@@ -488,6 +488,10 @@ invalidates both of its cache entries. After a core reset, every QP is in the st
 setup gives. A setup does not produce a record. The proxy sets a QP up whenever the QP is
 created or reset.
 
+Once STATUS bit 0 is set, a setup is granted before the done frame of its SETUP_GO write
+leaves the node, so a header that enters after that frame sees it. Before that, wait until
+STATUS bit 1 is low.
+
 
 Register ring
 -------------
@@ -517,8 +521,10 @@ WRITE frame with ``hop`` zero is taken by the node, which performs the access in
 domain and then sends a done frame with ``hop`` zero, the same address, and the read data,
 or for a write the data word of the request. The ring master must keep at most one frame in
 flight. A frame that arrives while the node holds an access (from its header until the last
-word of the done frame has left) is dropped, whatever its ``op`` and ``hop``. A header that
-is not followed by its data word in the next cycle is discarded without an access.
+word of the done frame has left) is dropped, whatever its ``op`` and ``hop``. A header for
+this node that is not followed by its data word in the next cycle is discarded
+without an access. A READ or WRITE header for another node is forwarded even when no data
+word follows it.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +543,8 @@ is not followed by its data word in the next cycle is discarded without an acces
      - STATUS
      - RO
      - 0
-     - Bit 0 ready (context initialization finished), bit 1 setup busy
+     - Bit 0 ready (context initialization finished), bit 1 setup busy, from the SETUP_GO
+       write until the setup is granted
    * - 0x02
      - CONTROL
      - RW
@@ -630,10 +637,13 @@ Resets
      - Effective length after release
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
-     - 2 cycles of synchronizer, then 256 cycles of context initialization
+     - 2 cycles of synchronizer, then 256 cycles of context initialization.
+       ``s_req_tready`` and ``s_rsp_tready`` rise after the 258th ``clk_core`` rising edge
+       after the release, so the first transfer can take place at the 259th.
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
-     - 2 cycles of synchronizer
+     - 2 cycles of synchronizer. The node takes its first word at the third ``clk_ring``
+       rising edge after the release.
 
 A core reset alone returns every QP to its reset state, empties the pipeline, the input
 buffers and both output queues, clears the registers, the counters and a pending setup,
@@ -658,3 +668,6 @@ which takes a few ``clk_core`` cycles, well inside the minimum ring reset, as lo
 
 The core and the ring can be reset together or in either order. The first transfer after
 a reset ends, at any port, is handled as in normal operation.
+
+Either clock may stop between edges in functional operation. Its domain then holds its
+state, and a ring access in progress completes once ``clk_core`` runs again.
