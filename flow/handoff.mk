@@ -15,7 +15,7 @@ HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(abspath $(HANDOFF_DIR))/orfs \
   FLOW_VARIANT=handoff ESTORIL_EXTRA_VT=RVT NUM_CORES=2 RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/handoff_views.tcl
 
-.PHONY: handoff handoff-check handoff-check-fail handoff-check-swap pass-through-doc
+.PHONY: handoff handoff-check handoff-check-fail handoff-check-swap pass-through-doc reset-delays
 
 # One OpenROAD session at a time, to stay within two threads
 .NOTPARALLEL: handoff
@@ -115,3 +115,16 @@ handoff-check-swap:
 	    echo "handoff-check-swap: the check refused $$case, as it must"; \
 	  fi; \
 	done; exit $$status
+
+# Delay from each reset pin to the outputs that it forces low, per corner
+RESET_DELAYS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/reset_delays/$(corner).txt)
+reset-delays: $(RESET_DELAYS)
+	@cat $(RESET_DELAYS)
+
+$(HANDOFF_DIR)/reset_delays/%.txt: $(FINAL_ODB) $(FINAL_DIR)/6_final.spef constraints/func.sdc constraints/flow.sdc \
+  flow/scripts/reset_delays.tcl
+	mkdir -p $(dir $@)
+	RESET_CORNER=$* RESET_ODB=$(abspath $(FINAL_ODB)) RESET_SPEF=$(abspath $(FINAL_DIR))/6_final.spef \
+	  RESET_SDC=$(abspath constraints/func.sdc) RESET_REPORT=$(abspath $@) \
+	  $(HANDOFF_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/reset_delays.tcl RUN_LOG_NAME_STEM=reset_delays_$* run \
+	  || { rm -f $@; exit 1; }
