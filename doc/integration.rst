@@ -118,21 +118,21 @@ must land on them and connect every one.
 The IR drop budget of the block is at most 3% per rail at 1.25 times the virus power,
 which sign-off checks as 2.4% at the virus power. It is counted from the feed points to the
 cells, and the drop in your grid, bumps and package adds to it. The table gives sign-off's
-figures on the final database of release 1.2 (README, Release 1.2). They are estimates,
+figures on the final database of release 1.4 (README, Release 1.4). They are estimates,
 because the memory views are typical only and carry the specification's fixed power.
 
 =========  ========  ===========  ==========================  ==========================
 Workload   Power     Macro power  Worst drop, VDD             Worst drop, VSS
 =========  ========  ===========  ==========================  ==========================
-virus      55.4 mW   28.0 mW      5.97 mV (0.85%)             6.14 mV (0.88%)
-sustained  47.9 mW   28.1 mW      5.42 mV (0.77%)             4.91 mV (0.70%)
+virus      51.7 mW   28.0 mW      5.32 mV (0.76%)             5.72 mV (0.82%)
+sustained  46.1 mW   28.1 mW      5.18 mV (0.74%)             5.41 mV (0.77%)
 =========  ========  ===========  ==========================  ==========================
 
-At the virus power the block draws 79 mA from 0.7 V. The current divides unevenly over the
-bumps: 7.1 to 12.5 mA per VDD bump and 9.1 to 17.6 mA per VSS bump, the most at the VSS
+At the virus power the block draws 74 mA from 0.7 V. The current divides unevenly over the
+bumps: 6.9 to 12.2 mA per VDD bump and 8.3 to 14.7 mA per VSS bump, the most at the VSS
 bump at (31.49, 83.025) um, next to the west pass-through column. At 1.25 times the virus
-power the worst bump carries about 22 mA. Under the sustained workload the bumps carry 5.9
-to 13.4 mA. The figures per bump are in runs/ir/summary.txt (release-7).
+power the worst bump carries about 18 mA. Under the sustained workload the bumps carry 5.8
+to 11.8 mA. The figures per bump are in runs/ir/summary.txt (release-12).
 
 
 Clocks and timing
@@ -157,7 +157,7 @@ block's insertion delay, which the timing models carry as clock-tree-path arcs o
 ``clk_core`` and ``clk_ring``. The models' port arcs refer to the clock pins and include
 that delay. Balance your clock tree against these arcs.
 
-The release database (release-11, 43fcc14) gives these clock figures (own clock check
+The release database (release-12, b245982) gives these clock figures (own clock check
 with the final SPEF, and sign-off's port skew). Insertion is the mean register arrival
 from the clock pin, and skew is the spread of the register arrivals.
 
@@ -165,9 +165,9 @@ from the clock pin, and skew is the spread of the register arrivals.
 Corner   ``clk_core``        ``clk_core``     Port skew   ``clk_ring``
          insertion           register skew                insertion, skew
 =======  ==================  ===============  ==========  ===================================
-SS       348.9 ps            119.4 ps         41.5 ps     64.4 ps, 2.4 ps
-TT       259.6 ps            87.8 ps          33.5 ps     47.4 ps, 2.2 ps
-FF       208.6 ps            69.2 ps          27.7 ps     37.6 ps, 2.1 ps
+SS       350.1 ps            112.6 ps         43.2 ps     63.8 ps, 1.9 ps
+TT       260.2 ps            85.8 ps          32.0 ps     46.9 ps, 1.8 ps
+FF       208.7 ps            69.9 ps          25.8 ps     37.2 ps, 1.9 ps
 =======  ==================  ===============  ==========  ===================================
 
 The registers on the data ports are clocked by a plan, not at the mean (*Estoril-RRT
@@ -177,14 +177,14 @@ in ps:
 =============================================  =======  =======  =======
 Register group                                 SS       TT       FF
 =============================================  =======  =======  =======
-Pass-through stage 1 (captures ``pt_in``)      -19.8    -12.6    -8.4
-Header input buffers (``s_req_tdata``,         -5.8     -3.5     -1.7
+Pass-through stage 1 (captures ``pt_in``)      -35.8    -25.2    -19.2
+Header input buffers (``s_req_tdata``,         -21.5    -15.9    -12.5
 ``s_rsp_tdata``)
-Pass-through stage 3 (drives ``pt_out``)       -37.5    -26.5    -20.6
+Pass-through stage 3 (drives ``pt_out``)       -9.0     -3.5     -0.7
 =============================================  =======  =======  =======
 
 Every group lies within the port window, so the budgets below hold as written. Stage 3
-launches up to 40 ps ahead of the mean at SS, so ``pt_out`` changes that much earlier
+launches up to 11 ps ahead of the mean at SS, so ``pt_out`` changes that much earlier
 after the clock edge than a register at the mean would make it; the timing models carry
 each register's own arrival, and your hold check at the register that captures ``pt_out``
 reads it from them.
@@ -200,7 +200,27 @@ delay buffers (*Estoril-RRT specification*, RAM clock lead). It needs nothing fr
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released through a
 two-flop synchronizer in their own domain inside the block. The models hold a setup arc
 from each reset to its clock and an arc from each reset to the handshake outputs that it
-forces low.
+forces low. The functional constraints bound the path from ``rst_core_n`` to
+``s_req_tready``, ``s_rsp_tready``, ``m_dsc_tvalid`` and ``m_rpl_tvalid`` by one core
+period from the reset pin, which leaves 661 ps inside the block on the north side and
+611 ps on the south side. The path from ``rst_ring_n`` to ``ring_out_valid`` has no
+functional bound, because its 2.5 ns output budget is longer than one core period, and the
+flow times it against one ring period. The release database gives these delays from the
+reset pin's falling edge to the output's, late derate (``make reset-delays``; the early
+derate gives about 12% less):
+
+======================  ===================  ========  ========  ========
+Reset                   Output               SS        TT        FF
+======================  ===================  ========  ========  ========
+``rst_core_n``          ``s_req_tready``     191.8 ps  141.8 ps  112.4 ps
+``rst_core_n``          ``s_rsp_tready``     194.4 ps  143.7 ps  113.8 ps
+``rst_core_n``          ``m_dsc_tvalid``     130.9 ps  92.2 ps   69.4 ps
+``rst_core_n``          ``m_rpl_tvalid``     124.0 ps  86.5 ps   64.6 ps
+``rst_ring_n``          ``ring_out_valid``   168.5 ps  115.0 ps  85.8 ps
+======================  ===================  ========  ========  ========
+
+A handshake output is low at its pin no later than this delay after the reset pin falls,
+whatever the clocks do.
 
 sdc/func.sdc and sdc/shift.sdc are the delivered mode constraints, which sign-off reads.
 func.sdc reads flow.sdc from the same folder and holds ``scan_en`` and ``scan_mode`` at 0.
@@ -271,15 +291,14 @@ Caveats
   Sign-off extracts each corner itself.
 * The GDS holds ``fakeram_256x128`` and ``fakeregfile_128x64`` as empty cells, because the
   kit has no layout for them.
-* Sign-off passes on release 1.2 (release-7, flow of d54e796), and so do the project's
-  own checks (README, Release 1.2). Timing at the ports meets its budgets, with +26.0 ps
-  of output hold at FF (``scan_out[9]``) and +121.5 ps of output setup at SS
-  (``pt_out[239]``) as the least on outputs; the least setup and hold inside are +6.0 ps
-  (``pt_in[367]`` into pass-through stage 1) and +4.7 ps at FF.
-* The views were written from the release-7 database. Its netlist holds 30 RVT cells
-  (hold buffers slowed and loads of one 104-pin net given a lower input capacitance by
-  the touch-up). All IR and power figures rest on the memories' fixed 2.0 mW and
-  typical-only views.
+* Sign-off passes on release 1.4 (release-12, flow of b245982), and so do the project's
+  own checks (README, Release 1.4). Timing at the ports meets its budgets, with +39.1 ps
+  of output hold at FF (``scan_out[9]``) and +221.0 ps of output setup at SS
+  (``pt_out[224]``) as the least on outputs; the least setup and hold inside are +45.9 ps
+  at SS and +1.4 ps at FF.
+* The views were written from the release-12 database. Its netlist holds 189 RVT cells,
+  cells on short paths that the touch-up slowed. All IR and power figures rest on the
+  memories' fixed 2.0 mW and typical-only views.
 * Not checked: antenna rules (the kit has none), the memories' layout (empty cells in the
   GDS), a timing model of the shift mode, and the block inside a chip's grid, bumps and
   package.

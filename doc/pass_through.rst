@@ -50,23 +50,24 @@ scan flops, lie inside them.
 The stage 1 and stage 3 columns are clocked ahead of the mean register arrival, to the
 block's clock arrival plan (*Estoril-RRT specification*, Clock arrival plan): stage 1 so
 that ``pt_in`` needs little hold delay inside the block, stage 3 so that it is clocked no
-later than stage 2. In the release database (release-11, commit 43fcc14; own clock check
+later than stage 2. In the release database (release-12, commit b245982; own clock check
 with the final SPEF) the columns' registers arrive, in ps from the mean of all registers
 (mean, with the earliest and latest register):
 
 =======  =======================  =======================  =======================
 Corner   Stage 1                  Stage 2                  Stage 3
 =======  =======================  =======================  =======================
-SS       -19.8 (-25.4 to -15.2)   -6.3 (-22.3 to +14.3)    -37.5 (-40.1 to -35.0)
-TT       -12.6 (-17.4 to -8.6)    -6.5 (-19.1 to +11.8)    -26.5 (-29.2 to -24.1)
-FF       -8.4 (-12.7 to -4.9)     -7.1 (-17.9 to +9.7)     -20.6 (-23.3 to -18.3)
+SS       -35.8 (-43.2 to -29.5)   -7.5 (-15.3 to +10.4)    -9.0 (-11.0 to -7.8)
+TT       -25.2 (-32.0 to -19.7)   -7.7 (-14.8 to +6.8)     -3.5 (-5.6 to -2.1)
+FF       -19.2 (-25.4 to -14.4)   -8.3 (-15.5 to +4.3)     -0.7 (-3.0 to +0.7)
 =======  =======================  =======================  =======================
 
-The mean itself lies 348.9 ps (SS), 259.6 ps (TT) and 208.6 ps (FF) after the
-``clk_core`` pin. The budgets above count from that mean, so they are unchanged: a
-``pt_out`` bit leaves stage 3 up to 40 ps earlier at SS than a register at the mean would
-send it, which the timing models' ``pt_out`` arcs include, and each ``pt_in`` bit is
-captured up to 25 ps earlier, which the block's timing closure counts inside its part of
+In this database stage 3 lies later than the mean of stage 2 at TT and FF, although its
+hold paths from stage 2 still need no delay cells. The mean itself lies 350.1 ps (SS),
+260.2 ps (TT) and 208.7 ps (FF) after the ``clk_core`` pin. The budgets above count from
+that mean, so they are unchanged: a ``pt_out`` bit leaves stage 3 up to 11 ps earlier at SS
+than a register at the mean would send it, which the timing models' ``pt_out`` arcs
+include, and each ``pt_in`` bit is captured up to 43 ps earlier, which the block's timing closure counts inside its part of
 the period and which leaves the zero minimum delay less hold to keep.
 
 

@@ -374,10 +374,18 @@ Clocks, resets and modes
      - 10 ns
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its
-own domain (``rrt_reset_sync``). Every other flop takes a synchronous reset from that
-synchronizer, because no ASAP7 scan flop has an asynchronous reset. The four synchronizer
-flops are the only flops outside the scan chains, and in ``scan_mode`` the port reset
-bypasses them.
+own domain (``rrt_reset_sync``). Every other flop that is reset takes a synchronous reset
+from that synchronizer, because no ASAP7 scan flop has an asynchronous reset. The
+pass-through stages take no reset. The four synchronizer flops are the only flops outside
+the scan chains, and in ``scan_mode`` the port reset bypasses them.
+
+Each reset pin also forces its domain's handshake outputs low through a gate, without a
+clock edge. The path from ``rst_core_n`` to ``s_*_tready`` and ``m_*_tvalid`` is bounded
+by one core period from the pin, as its paths into registers are, which leaves 661 ps
+inside the block on the north side and 611 ps on the south side. The path from
+``rst_ring_n`` to ``ring_out_valid`` has no functional bound, because its 2.5 ns output
+budget is longer than the one core period that a bound may give. The flow times it
+against one ring period instead.
 
 The only crossing between the domains is the register access handshake. The ring node
 holds the address, write data and direction stable, and raises a request that the core
@@ -905,7 +913,9 @@ pin row gave 0.58% on VDD and 0.66% on VSS. Built into the flow (release-10, 205
 that move changed the global route: the base detailed route then left setup at -7.6 ps at
 SS (release-9: +19.1 ps) and the macro branch's split-to-west net with 62.4 ps of slew at
 typical, and the RAM clock lead at FF fell to 48.1 ps (own clock check, before the ECO).
-The branch therefore stays as in release-9, and the sustained drop stays an open item of
+The branch therefore stays as in release-9. In release-12 (release 1.4) the worst drop of
+both rails again lies on that row, beside the pin buffers ``macro_clock_pin_5`` (VDD,
+0.740%) and ``macro_clock_pin_6`` (VSS, 0.773%), so the VSS drop stays an open item of
 release 1.3 (README, Status).
 
 Power-virus workload
