@@ -205,8 +205,8 @@ forces low. The functional constraints bound the path from ``rst_core_n`` to
 period from the reset pin, which leaves 661 ps inside the block on the north side and
 611 ps on the south side. The path from ``rst_ring_n`` to ``ring_out_valid`` has no
 functional bound, because its 2.5 ns output budget is longer than one core period, and the
-flow times it against one ring period. The release database gives these delays from the
-reset pin's falling edge to the output's, late derate (``make reset-delays``; the early
+flow times it against one ring period. The release database (release-12, b245982) gives
+these delays from the reset pin's falling edge to the output's, late derate (``make reset-delays``; the early
 derate gives about 12% less):
 
 ======================  ===================  ========  ========  ========

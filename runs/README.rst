@@ -581,3 +581,33 @@ macro is an estimate.
      - as release-11
      - SIGNOFF PASS (29 pass, the record check among them against release-11's recorded figures in runs/signoff.csv; not applicable: frozen, antenna, rebuilt, levels, faults). Release 1.3
      - release_1_3.rst
+   * - reset-bound-early
+     - working tree of b245982 and its two trial variants, global placement of that RTL
+     - ``signoff run --early`` four times: a 5 ns ``set_max_delay`` on ``ring_out_valid``; an input delay on ``rst_ring_n`` against ``clk_ring``, maximum only, then both; the committed constraints
+     -
+     -
+     -
+     -
+     -
+     - sdc FAIL ("set_max_delay: 5 (at most 1.111)"); sdc FAIL ("lacks -min"); sdc FAIL ("no [[timing.port]] gives input_ns"); SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing (max_delays_ns 1.111)
+     - release_1_4.rst
+   * - release-12
+     - b245982, clean clone, empty build folder
+     - ``make signoff SIGNOFF_CORES=8``, uninterrupted (11:13 to 14:48, 215 minutes): flow, ECO, touch-up, recorded sign-off, sustained IR, own checks, hand-off views
+     - +45.90 (func SS; +24.0 after the base detailed route, before the ECO), +304.2 (func FF)
+     - 0
+     - +1.38 (func FF), +15.4 (func SS), +9.5 (typical)
+     - 0
+     - 0 router violations, 454,108 um; DRC and LVS pass
+     - SIGNOFF PASS (28 pass); own clock check passes (RAM clock lead 53.2 ps at FF in both modes); 1,453 hold buffers; make signoff PASS; runs/signoff.csv. Release 1.4
+     - release_1_4.rst
+   * - release-12-bars
+     - b245982, release-12's folder and database
+     - ``signoff run --release -j 8`` with its own --out, 14:50 to 15:02
+     - +45.90 (func SS)
+     - 0
+     - +1.38 (func FF)
+     - 0
+     - as release-12
+     - SIGNOFF PASS (29 pass, the record check among them against release-12's recorded figures in runs/signoff.csv; not applicable: frozen, antenna, rebuilt, levels, faults). Release 1.4
+     - release_1_4.rst

@@ -8,53 +8,72 @@ header a cycle at 900 MHz, keeps a two-entry duplicate cache of executed atomics
 carries a 576-bit pass-through bus with a fixed latency of three cycles, and is configured
 over a 16-bit register ring. It is one flat block in ASAP7 with 14 SRAM macros.
 
-![Routed layout of release-11, the release 1.3 database: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
+![Routed layout of release-12, the release 1.4 database: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
 
-The design is **signed off**. Release 1.3 is release-11 (flow of 43fcc14): `make signoff
+The design is **signed off**. Release 1.4 is release-12 (flow of b245982): `make signoff
 SIGNOFF_CORES=8` in a clean clone with an empty build folder ran uninterrupted and gave
 **SIGNOFF PASS** with 28 groups passing and none of its checks pending, recorded in
-runs/signoff.csv;
-its own checks and the hand-off check passed (`make signoff: PASS`), and `signoff run
---release` on its database passed with 29 groups. It meets hold by a planned clock arrival
-instead of delay chains: 1,416 hold buffers (release 1.2: 6,290) and 23.84 mW of
-standard-cell power at the virus (27.33 mW). One target of the release is not met after
-three attempts: the sustained workload's drop, 0.784% on VDD and 0.7014% on VSS against
-release 1.2's 0.774% and 0.7010% (signoff/pending, Release 1.3 below). Release 1.2
-(release-7, flow of d54e796) stays buildable from that commit.
+runs/signoff.csv. Its own checks and the hand-off check passed (`make signoff: PASS`), and
+`signoff run --release` on its database passed with 29 groups. In release 1.4 the
+pass-through keeps all 576 bits through a core reset, and the reset gating of the four
+`clk_core` handshake outputs is bounded by one core period (Release 1.4 below). One target
+of release 1.3 stays unmet: the sustained workload's VSS drop, 0.773% against release
+1.2's 0.7010% (signoff/pending). Release 1.3 (release-11, flow of 43fcc14) stays buildable
+from that commit, with the pass-through fault that release 1.4 repairs.
 
 ## Targets and results
 
-Figures come from the release run (release-11, 43fcc14) unless the row names another run (runs/README.rst).
+Figures come from the release run (release-12, b245982) unless the row names another run (runs/README.rst).
 Macro timing and power rest on the kit's typical-only RAM and register-file models, so
 those figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Header rate | at least 900 per us | 900.09 per us | release-11, 43fcc14 |
-| Match latency | at most 7 cycles | 7 cycles | release-11, 43fcc14 |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +20.7 ps (``u_context.same_row_1_p3`` to ``u_context.b_p4[29]``); +290.7 ps at FF; +19.1 ps after routing, before the ECO (flow) | release-11, 43fcc14 |
-| Hold, both modes | slack >= 0 | +7.2 ps at FF (``u_sequencer.p2_original[42]`` to ``p3_original[42]``), +12.2 ps at SS, +12.9 ps at typical | release-11, 43fcc14 |
-| Shift mode | setup, hold, recovery, removal >= 0 | setup +269.7 ps at SS; hold as in func | release-11, 43fcc14 |
-| RAM clock lead at FF | at least 50 ps | 55.5 ps in both modes (own check) | release-11, 43fcc14 |
-| Clock-pin slew at typical | at most 60 ps | 42.6 ps at the register pins, 0 of 6,786 over (sign-off); own check of all 9,568 tree pins: 0 over, worst 52.7 ps at a leaf buffer input; 64.5 ps at SS | release-11, 43fcc14 |
-| Skew and insertion | reported per corner | register skew 119.4 ps at SS, 69.2 ps at FF, 87.8 ps at typical; mean insertion 348.9, 208.6 and 259.6 ps (runs/clocks_summary.txt) | release-11, 43fcc14 |
-| Port skew | within 5% of the period | 41.5 ps at SS (limit 55.6 ps), 0 of 1,840 port registers over | release-11, 43fcc14 |
-| Pin slew and load | 0.32 ns, 23 fF | worst 0.276 ns at SS, 0.245 ns at FF; worst load 16.84 fF at FF; 0 pins over | release-11, 43fcc14 |
-| Routing | no overflow, no violation | 0 router violations, 0 opens and shorts, 453,520 um of wire | release-11, 43fcc14 |
-| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-11, 43fcc14 |
-| Static IR drop | at most 2.4% per rail at virus power | virus: VDD 0.83%, VSS 0.75% at 51.9 mW (28.0 mW macros); sustained: VDD 0.784%, VSS 0.7014% at 46.1 mW; maps in runs/ir/ | release-11, 43fcc14 |
-| Outline | die at most 43,668 um2 at RTL freeze | 262.98 x 166.05 um (43,667.8 um2), core 258.66 x 161.73 um, 54.0% utilization routed (sign-off) | release-11, 43fcc14 |
-| Size | at most 54,000 cells | 26,564 cells after synthesis (sign-off counts 25,224 without buffers and ties), ``SLOTS`` = 10, 14 macros; 32,627 instances routed | release-11, 43fcc14 |
-| Vt mix | SLVT at most 28% of instances | 6.38% SLVT (2,080 of 32,627 instances), 3 RVT (the touch-up), the rest LVT | release-11, 43fcc14 |
-| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the final database | release-11, 43fcc14 |
-| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-11, 43fcc14 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-11, 43fcc14 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; both control survivors are killed by `make bench-activity`, which sign-off does not count | release-11, 43fcc14 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written by `make handoff`, `handoff-check` passes, pass-through pin table matches | release-11, 43fcc14 |
+| Header rate | at least 900 per us | 900.09 per us | release-12, b245982 |
+| Match latency | at most 7 cycles | 7 cycles | release-12, b245982 |
+| Pass-through | ``pt_out`` equals ``pt_in`` three cycles earlier, every bit, through every reset | every testbench run passes; `+test=reset` makes at least 36 of its comparisons while a core reset holds the core | release-12, b245982 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +45.9 ps (``u_context.same_row_1_p3`` to ``u_context.b_p4[60]``); +304.2 ps at FF; +24.0 ps after routing, before the ECO (flow) | release-12, b245982 |
+| Hold, both modes | slack >= 0 | +1.4 ps at FF (``u_ingest.u_response_buffer.head_data[94]`` to ``u_ingest.p1_original[54]``), +15.4 ps at SS, +9.5 ps at typical | release-12, b245982 |
+| Shift mode | setup, hold, recovery, removal >= 0 | setup +320.4 ps at SS; removal +9.2 ps at FF; hold as in func | release-12, b245982 |
+| Reset gating of the handshake outputs | ``rst_core_n`` to ``s_*_tready``, ``m_*_tvalid`` within one core period | at most 194.4 ps at SS (bound 661 ps north, 611 ps south); ``rst_ring_n`` to ``ring_out_valid`` 168.5 ps, unbounded in func (integration notes, Clocks and timing) | release-12, b245982 |
+| RAM clock lead at FF | at least 50 ps | 53.2 ps in both modes (own check) | release-12, b245982 |
+| Clock-pin slew at typical | at most 60 ps | 41.8 ps at the register pins, 0 of 6,786 over (sign-off); own check of all 9,564 tree pins: 0 over, worst 48.5 ps; 64.5 ps at SS | release-12, b245982 |
+| Skew and insertion | reported per corner | register skew 112.6 ps at SS, 69.9 ps at FF, 85.8 ps at typical; mean insertion 350.1, 208.7 and 260.2 ps (runs/clocks_summary.txt) | release-12, b245982 |
+| Port skew | within 5% of the period | 43.2 ps at SS (limit 55.6 ps), 0 of 1,841 port registers over | release-12, b245982 |
+| Pin slew and load | 0.32 ns, 23 fF | worst 0.297 ns at SS, 0.295 ns at FF; worst load 13.22 fF at FF; 0 pins over | release-12, b245982 |
+| Routing | no overflow, no violation | 0 router violations, 0 opens and shorts, 454,108 um of wire | release-12, b245982 |
+| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-12, b245982 |
+| Static IR drop | at most 2.4% per rail at virus power | virus: VDD 0.76%, VSS 0.82% at 51.7 mW (28.0 mW macros); sustained: VDD 0.740%, VSS 0.773% at 46.1 mW; maps in runs/ir/ | release-12, b245982 |
+| Outline | die at most 43,668 um2 at RTL freeze | 262.98 x 166.05 um (43,667.8 um2), core 258.66 x 161.73 um, 54.0% utilization routed (sign-off) | release-12, b245982 |
+| Size | at most 54,000 cells | 26,549 cells after synthesis (sign-off counts 25,212 without buffers and ties), ``SLOTS`` = 10, 14 macros; 32,622 instances placed | release-12, b245982 |
+| Vt mix | SLVT at most 28% of instances | 4.51% SLVT (1,472 of 32,622 instances), 189 RVT (the touch-up), the rest LVT | release-12, b245982 |
+| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the final database | release-12, b245982 |
+| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-12, b245982 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-12, b245982 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; both control survivors are killed by `make bench-activity`, which sign-off does not count | release-12, b245982 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written by `make handoff`, `handoff-check` passes, pass-through pin table matches | release-12, b245982 |
 
 RTL freeze: the RTL is frozen at commit 878f453 with ``SLOTS`` = 10; die 262.98 x 166.05
 um at 52.5% starting utilization; a 5 x 3 bump array on a 50 um grid (8 VDD, 7 VSS).
 Details are in the specification (Floorplan, RTL freeze).
+
+## Release 1.4
+
+| Item | Value |
+|---|---|
+| Change | The pass-through's sideband stages take no reset, so all 576 bits of ``pt_out`` equal ``pt_in`` three cycles earlier through every reset (f927b16); the reset gating of ``s_req_tready``, ``s_rsp_tready``, ``m_dsc_tvalid`` and ``m_rpl_tvalid`` is bounded by one core period from ``rst_core_n``, and the flow sees the resets' bounds (b245982) |
+| Flow | b245982 (release 1.3's flow with the RTL and constraints above) |
+| Run | release-12: `make signoff SIGNOFF_CORES=8` in a clean clone of b245982 with an empty build folder and an empty HOME, 8 flow threads, uninterrupted (11:13 to 14:48, 215 minutes). The RTL changed, so the block was built again from the RTL, not patched on the release 1.3 database |
+| Verdict | SIGNOFF PASS, 28 groups pass, none of sign-off's checks pending; recorded in runs/signoff.csv. `signoff run --release` on the same database (its own --out): SIGNOFF PASS, 29 groups, the record check among them (21 of 21 items) |
+| Own checks | reset, scan flush, clock check (RAM clock lead 53.2 ps at FF in both modes; 0 of 9,564 tree pins over 60 ps at typical), hold buffer count (1,453, at most 1,500), IR estimate, Vt mix, floorplan and scan targets pass |
+| Hand-off | views written from the release database, `handoff-check` passes; reset delays by `make reset-delays` in the integration notes |
+| Open | the sustained VSS drop (signoff/pending); hold at FF +1.4 ps, under the touch-up's 6 ps margin |
+
+Release 1.4 against release 1.3 (runs/release_1_4.rst): setup at SS +45.9 ps (+20.7),
+hold at FF +1.4 ps (+7.2), 1,453 hold buffers (1,416), RAM clock lead 53.2 ps (55.5), IR
+virus 0.76% / 0.82% (0.83% / 0.75%), sustained 0.740% / 0.773% (0.784% / 0.7014%), 32,622
+instances (32,627). Release 1.3 had no ECO or metal-change script outside the flow, so
+the tree keeps none for it.
 
 ## Release 1.3
 
@@ -177,6 +196,7 @@ Other targets:
 | `make check-clocks-fail`, `make check-clocks-gates-fail` | The clock check's own tests on a routed database (CLOCKS_ODB, CLOCKS_ARGS): a 5 ps slew limit, and shift mode with `scan_en` held at 1, which leaves the gated registers unclocked; it must fail both |
 | `make hold-count`, `make hold-count-test` | Hold buffers by class in the final netlist (scripts/count_hold_buffers.py), and the count's own test on written netlists, two of which it must refuse (in CI) |
 | `make handoff` | Hand-off views under build/handoff: GDS, abstract LEF, netlist, SPEF, a Liberty timing model per corner, SDC; `make handoff-check` checks them |
+| `make reset-delays` | The delay from each reset pin's falling edge to the outputs that it forces low, per corner, on the final database with its SPEF (build/handoff/reset_delays/) |
 | `make picture` | The layout picture of the final database, runs/layout_routed.png |
 
 Make `build/` a link to a folder outside the checkout (for example under /var/cache)
@@ -186,35 +206,41 @@ A stage is redone when the content of its inputs changes (scripts/content_dates.
 ## Status
 
 Closed: the specification, interface, integration notes, pass-through pin order and review
-table; the Murphi models; the full-size RTL, frozen at 878f453 with ``SLOTS`` = 10; the
-reference model and the self-checking testbench with its activity checks; coverage and
-mutants (in CI); the constraints for both modes; the flow to GDS with scan stitching, the
-clock tree with its macro and column branches, repeaters, split leaves and sized drivers,
-the power grid with bump sources, the timing ECO on the routed database and its threshold
-touch-up (port skew, hold, setup, clock hold and slew steps); a flow that repeats from run
-to run (release-11 repeated release-9's figures); the clock arrival plan with hold repair
-by the kit's hold buffers (1,416 of them against release-7's 6,290); `make signoff` from a
-clean clone with SIGNOFF PASS, the own checks and the hand-off check all passing
-(release-7, release-11); the hand-off views and their check.
+table; the Murphi models; the full-size RTL, frozen at 878f453 with ``SLOTS`` = 10 and
+changed since only at f927b16 (the pass-through's sideband stages without reset, for a
+failing test of the limits' testbench); the reference model and the self-checking
+testbench with its activity checks; coverage and mutants (in CI); the constraints for both
+modes, with the reset gating of the `clk_core` handshake outputs bounded; the flow to GDS
+with scan stitching, the clock tree with its macro and column branches, repeaters, split
+leaves and sized drivers, the power grid with bump sources, the timing ECO on the routed
+database and its threshold touch-up (port skew, hold, setup, clock hold and slew steps); a
+flow that repeats from run to run (release-11 repeated release-9's figures); the clock
+arrival plan with hold repair by the kit's hold buffers; `make signoff` from a clean clone
+with SIGNOFF PASS, the own checks and the hand-off check all passing (release-7,
+release-11, release-12); the hand-off views and their check.
 
-Open (runs/release_1_3.rst, runs/clock_plan.rst):
+Open (runs/release_1_4.rst, runs/release_1_3.rst, runs/clock_plan.rst):
 
-- The sustained workload's drop, 0.784% (VDD) and 0.7014% (VSS) against release-7's 0.774%
-  and 0.7010%, at the RAM clock pin row beside the macro branch's pin buffers, is over the
-  release 1.3 target after three attempts (signoff/pending). Moving the pin buffers two
-  rows off that row cut it to 0.58% and 0.66% in a grid what-if analysis, but the moved
+- The sustained workload's drop on VSS, 0.773% on release-12 against release-7's 0.7010%,
+  beside the RAM clock pin buffer ``macro_clock_pin_6`` on the pin row, is over the release
+  1.3 target (signoff/pending); VDD, 0.740%, meets its 0.774%. Moving the pin buffers two
+  rows off that row cut both rails in a grid what-if analysis of release-9, but the moved
   cells changed the route of release-10, which then missed setup after the base detailed
   route (-7.6 ps) and the RAM clock lead (48.1 ps at FF) (runs/clock_plan.rst).
+- Hold at FF is +1.4 ps on release-12, at ``u_ingest.p1_original[54]``: the touch-up
+  brought every endpoint positive but not to its 6 ps margin.
+- The functional constraints leave the gating of ``ring_out_valid`` by ``rst_ring_n``
+  unbounded, because its 2.5 ns output budget exceeds the one core period that a bound may
+  give and the reset ports take no input delay. The implementation constraints time it
+  against one ring period, and the integration notes give its delay (168.5 ps at SS).
 - The RAM clock lead and the slowest setup paths follow the global route. A move of 14
   pin buffers by two rows (release-10) took the lead at FF from 55.5 to 48.1 ps and setup
-  after the base detailed route from +19.1 to -7.6 ps; the macro branch's split-to-west net
-  then had 62.4 ps of slew at typical; which layers and detours its route took was not
-  examined.
-- The plan's aims at FF are not all reached: stage 1 lies at -8.4 ps (aim -32, bound by the
-  port window at SS in the tree stage's estimate, and routed about 10 ps later than
-  estimated), and the header input buffers at -1.7 ps (plan -25: the repeaters and leaf
-  splits after the gate balance add delay back). Stage 3 is at -20.6 ps (plan -20).
-- Each ``pt_in`` bit still carries one HB4xp67 (576), and the header inputs 242. Delay
+  after the base detailed route from +19.1 to -7.6 ps; release-12's new placement gave
+  53.2 ps. Which layers and detours the macro branch's route took was not examined.
+- The plan's aims at FF are not all reached on release-12: stage 1 lies at -19.2 ps (aim
+  -32, bound by the port window at SS), the header input buffers at -12.5 ps (plan -25),
+  and stage 3 at -0.7 ps (plan -20; release-11: -20.6).
+- Each ``pt_in`` bit still carries one HB4xp67 (576), and the header inputs 218. Delay
   cells as those ports' input buffers (``ESTORIL_PORT_DELAY_CELLS``, off) cut the count at
   global route to 961 in a trial, but were not routed (runs/clock_plan.rst, tree-K and
   tree-L).
@@ -224,8 +250,8 @@ Open (runs/release_1_3.rst, runs/clock_plan.rst):
 - The ECO's repair does not foresee the slew that its full reroute gives a net of about
   100 loads; the touch-up mends it by threshold swaps. A fanout limit in the flow's
   constraints was not tried.
-- Register skew at SS is 114 to 117 ps outside the planned groups (release-7: 112 ps); the
-  tree itself was not rebalanced.
+- Register skew at SS is 112.6 ps outside the planned groups on release-12; the tree itself
+  was not rebalanced.
 
 Not done: a hand-built clock trunk with spines along the RAM band, clock gates placed at
 the centre of their registers, and a second clock gate where a gate's registers span the
