@@ -19,9 +19,10 @@ ECO_SETUP_MARGIN ?= 5
 ECO_CLOCK_SLEW_PS ?= 58
 # Slew and load margin of the ECO's repair, in percent of the limit
 ECO_SLEW_MARGIN ?= 10
-# The touch-up's margins keep sign-off's setup and hold at least at
-# release-7's (+6.0 and +4.7 ps), with about 1 ps for the difference between
-# the flow's extraction and sign-off's
+# The touch-up brings every endpoint to these margins, setup at SS and hold
+# at FF, so that sign-off's slack stays at least at release-7's (+6.0 and
+# +4.7 ps), with about 1 ps for the difference between the flow's extraction
+# and sign-off's
 ECO_TOUCH_HOLD_MARGIN ?= 6
 ECO_TOUCH_SETUP_MARGIN ?= 7
 # Port register skew is trimmed to sign-off's bound less this margin, for the

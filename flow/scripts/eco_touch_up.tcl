@@ -175,20 +175,101 @@ if { $port_swaps > 0 } {
 }
 
 # Hold endpoints that the data path swaps leave under the margin
-# On release-6 the ECO's reroute left u_pass_through.data_stage3[505] at
-# -13.4 ps at FF, and with every cell of its path (launching flop, two place
-# buffers and a hold buffer) at RVT it stayed at -0.5 ps. Such an endpoint
-# gains from an earlier capture clock. This step tries a faster flavour on
-# each clock cell that only the capturing register sees, and keeps the swap
-# that helps the endpoint most, provided the design's hold and setup WNS get
-# no worse than their margins (or than before) and no port register leaves
-# its skew bound. A later launch clock would serve too, but a slower flavour
-# raises the clock slew that sign-off holds to 60 ps at typical, a corner
-# that this session does not load.
-proc clock_hold_touch_up { margin setup_margin registers skew_margin } {
+# Such an endpoint gains from an earlier capture clock or a later launch
+# clock. Each round tries a faster flavour on every clock cell that only the
+# capturing register sees and a slower one on every clock cell that only the
+# launching register sees, and keeps the swap that helps the endpoint most
+# while hold at FF and SS, setup at SS and port skew keep their margins (or
+# get no worse). A slower cell must keep the slew at its loads within
+# slew_limit ps at SS, which bounds the typical slew that sign-off holds to
+# 60 ps. An endpoint that no swap helps is passed over and tried once more at
+# the end. On release-12 the step stopped at +1.4 ps at FF, because a capture
+# cell tried once as second best was never tried again and no launch cell was
+# a candidate.
+proc max_pin_slew { inst } {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  return $worst
+}
+proc slow_hold { } {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::port_skew_slow] min]]
+}
+
+# Best clock cell swap for one hold endpoint, or nothing
+proc clock_hold_swap { path_end margin setup_margin registers skew_margin slew_limit } {
+  set end_pin [get_full_name [$path_end pin]]
+  set capture [[sta::sta_to_db_inst [[$path_end pin] instance]] getName]
+  set start [get_property $path_end startpoint]
+  set launch_cells {}
+  if { ![$start is_top_level_port] } {
+    set launch_cells [clock_path_cells [[sta::sta_to_db_inst [$start instance]] getName]]
+  }
+  set capture_cells [clock_path_cells $capture]
+  set candidates {}
+  foreach cell $capture_cells {
+    if { $cell ni $launch_cells } {
+      lappend candidates [list $cell faster]
+    }
+  }
+  foreach cell $launch_cells {
+    if { $cell ni $capture_cells } {
+      lappend candidates [list $cell slower]
+    }
+  }
+  set before [get_property [get_pins $end_pin] slack_min]
+  lassign [design_slack] setup_before hold_before
+  set slow_hold_before [slow_hold]
+  set skew_before [expr { max(0.0, [lindex [port_skew_items $registers {slow fast} $skew_margin] 0 0]) }]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate cell_name direction
+    if { [dict exists $::clock_swapped $cell_name] && [dict get $::clock_swapped $cell_name] ne $direction } {
+      continue
+    }
+    set inst [$::block findInst $cell_name]
+    set old [[$inst getMaster] getName]
+    set new [flavour_master $old $direction]
+    if { $new eq "" } {
+      continue
+    }
+    replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$new] 0]
+    set after [get_property [get_pins $end_pin] slack_min]
+    lassign [design_slack] setup hold
+    set hold_slow [slow_hold]
+    set skew [lindex [port_skew_items $registers {slow fast} $skew_margin] 0 0]
+    set slew [expr { $direction eq "slower" ? [max_pin_slew $inst] : 0.0 }]
+    replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$old] 0]
+    if { $after <= $before || $setup < min($setup_margin, $setup_before)
+         || $hold < min($margin, $hold_before) || $hold_slow < min($margin, $slow_hold_before)
+         || $skew > $skew_before || $slew > $slew_limit } {
+      continue
+    }
+    if { $best eq "" || $after > [lindex $best 0] } {
+      set best [list $after $cell_name $old $new $setup $hold $end_pin $before]
+    }
+  }
+  return $best
+}
+
+# A cell is never swapped back the other way, so that two endpoints cannot
+# take turns with it
+set ::clock_swapped [dict create]
+proc clock_hold_touch_up { margin setup_margin registers skew_margin slew_limit } {
   set swaps 0
-  set tried [dict create]
-  for { set round 1 } { $round <= 20 } { incr round } {
+  set stuck [dict create]
+  set retried 0
+  for { set round 1 } { $round <= 40 } { incr round } {
     sta::delays_invalid
     set ends [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
       -endpoint_path_count 1 -slack_max $margin]
@@ -196,66 +277,41 @@ proc clock_hold_touch_up { margin setup_margin registers skew_margin } {
     if { [llength $ends] == 0 } {
       break
     }
-    set path_end [lindex $ends 0]
-    set end_pin [get_full_name [$path_end pin]]
-    set capture [[sta::sta_to_db_inst [[$path_end pin] instance]] getName]
-    set start [get_property $path_end startpoint]
-    set launch_cells {}
-    if { ![$start is_top_level_port] } {
-      set launch_cells [clock_path_cells [[sta::sta_to_db_inst [$start instance]] getName]]
-    }
-    set capture_cells [clock_path_cells $capture]
-    set candidates {}
-    foreach cell $capture_cells {
-      if { $cell ni $launch_cells } {
-        lappend candidates [list $cell faster]
-      }
-    }
-    set before [get_property [get_pins $end_pin] slack_min]
-    lassign [design_slack] setup_before hold_before
-    set skew_before [expr { max(0.0, [lindex [port_skew_items $registers {slow fast} $skew_margin] 0 0]) }]
     set best ""
-    foreach candidate $candidates {
-      lassign $candidate cell_name direction
-      if { [dict exists $tried $cell_name,$direction] } {
+    foreach path_end $ends {
+      set end_pin [get_full_name [$path_end pin]]
+      if { [dict exists $stuck $end_pin] } {
         continue
       }
-      dict set tried $cell_name,$direction 1
-      set inst [$::block findInst $cell_name]
-      set old [[$inst getMaster] getName]
-      set new [flavour_master $old $direction]
-      if { $new eq "" } {
-        continue
+      set best [clock_hold_swap $path_end $margin $setup_margin $registers $skew_margin $slew_limit]
+      if { $best ne "" } {
+        break
       }
-      replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$new] 0]
-      set after [get_property [get_pins $end_pin] slack_min]
-      lassign [design_slack] setup hold
-      set skew [lindex [port_skew_items $registers {slow fast} $skew_margin] 0 0]
-      replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$old] 0]
-      if { $after <= $before || $setup < min($setup_margin, $setup_before)
-           || $hold < min($margin, $hold_before) || $skew > $skew_before } {
-        continue
-      }
-      if { $best eq "" || $after > [lindex $best 0] } {
-        set best [list $after $cell_name $old $new $setup $hold]
-      }
+      puts [format "clock touch-up: no clock cell swap helps %s (%.2f ps)" $end_pin [get_property [get_pins $end_pin] slack_min]]
+      dict set stuck $end_pin 1
     }
     if { $best eq "" } {
-      puts "clock touch-up: no clock cell swap helps $end_pin ([format %.2f $before] ps)"
-      break
+      if { $retried || [dict size $stuck] == 0 } {
+        break
+      }
+      set stuck [dict create]
+      set retried 1
+      continue
     }
-    lassign $best after cell_name old new setup hold
+    lassign $best after cell_name old new setup hold end_pin before
     replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$new] 0]
+    dict set ::clock_swapped $cell_name [expr { [flavour_master $old faster] eq $new ? "faster" : "slower" }]
     puts [format "  %s %s -> %s, %s %.2f -> %.2f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
       $cell_name $old $new $end_pin $before $after $setup $hold]
     incr swaps
+    set retried 0
   }
   return $swaps
 }
 
 set hold_swaps [touch_up min fast $hold_margin $setup_margin]
 set setup_swaps [touch_up max slow $setup_margin $hold_margin]
-set clock_swaps [clock_hold_touch_up $hold_margin $setup_margin $port_registers $::env(ECO_PORT_SKEW_MARGIN_PS)]
+set clock_swaps [clock_hold_touch_up $hold_margin $setup_margin $port_registers $::env(ECO_PORT_SKEW_MARGIN_PS) 60]
 
 # Nets over their slew limit after the reroute
 # On release-7 the ECO's repair split a 104-pin net, whose slew then read 326
