@@ -118,7 +118,7 @@ must land on them and connect every one.
 The IR drop budget of the block is at most 3% per rail at 1.25 times the virus power,
 which sign-off checks as 2.4% at the virus power. It is counted from the feed points to the
 cells, and the drop in your grid, bumps and package adds to it. The table gives sign-off's
-figures on the final database of release 1.4 (README, Release 1.4). They are estimates,
+figures on the final database of release 1.5 (README, Release 1.5). They are estimates,
 because the memory views are typical only and carry the specification's fixed power.
 
 =========  ========  ===========  ==========================  ==========================
@@ -132,7 +132,7 @@ At the virus power the block draws 74 mA from 0.7 V. The current divides unevenl
 bumps: 6.9 to 12.2 mA per VDD bump and 8.3 to 14.7 mA per VSS bump, the most at the VSS
 bump at (31.49, 83.025) um, next to the west pass-through column. At 1.25 times the virus
 power the worst bump carries about 18 mA. Under the sustained workload the bumps carry 5.8
-to 11.8 mA. The figures per bump are in runs/ir/summary.txt (release-12).
+to 11.8 mA. The figures per bump are in runs/ir/summary.txt (release-13).
 
 
 Clocks and timing
@@ -157,7 +157,7 @@ block's insertion delay, which the timing models carry as clock-tree-path arcs o
 ``clk_core`` and ``clk_ring``. The models' port arcs refer to the clock pins and include
 that delay. Balance your clock tree against these arcs.
 
-The release database (release-12, b245982) gives these clock figures (own clock check
+The release database (release-13, b02fb04) gives these clock figures (own clock check
 with the final SPEF, and sign-off's port skew). Insertion is the mean register arrival
 from the clock pin, and skew is the spread of the register arrivals.
 
@@ -165,9 +165,9 @@ from the clock pin, and skew is the spread of the register arrivals.
 Corner   ``clk_core``        ``clk_core``     Port skew   ``clk_ring``
          insertion           register skew                insertion, skew
 =======  ==================  ===============  ==========  ===================================
-SS       350.1 ps            112.6 ps         43.2 ps     63.8 ps, 1.9 ps
-TT       260.2 ps            85.8 ps          32.0 ps     46.9 ps, 1.8 ps
-FF       208.7 ps            69.9 ps          25.8 ps     37.2 ps, 1.9 ps
+SS       348.5 ps            116.5 ps         41.5 ps     63.8 ps, 1.9 ps
+TT       259.3 ps            86.8 ps          31.0 ps     46.9 ps, 1.8 ps
+FF       208.2 ps            69.9 ps          25.6 ps     37.2 ps, 1.9 ps
 =======  ==================  ===============  ==========  ===================================
 
 The registers on the data ports are clocked by a plan, not at the mean (*Estoril-RRT
@@ -177,14 +177,14 @@ in ps:
 =============================================  =======  =======  =======
 Register group                                 SS       TT       FF
 =============================================  =======  =======  =======
-Pass-through stage 1 (captures ``pt_in``)      -35.8    -25.2    -19.2
-Header input buffers (``s_req_tdata``,         -21.5    -15.9    -12.5
+Pass-through stage 1 (captures ``pt_in``)      -34.1    -24.3    -18.8
+Header input buffers (``s_req_tdata``,         -18.5    -13.9    -11.1
 ``s_rsp_tdata``)
-Pass-through stage 3 (drives ``pt_out``)       -9.0     -3.5     -0.7
+Pass-through stage 3 (drives ``pt_out``)       -7.4     -2.5     -0.3
 =============================================  =======  =======  =======
 
 Every group lies within the port window, so the budgets below hold as written. Stage 3
-launches up to 11 ps ahead of the mean at SS, so ``pt_out`` changes that much earlier
+launches up to 9 ps ahead of the mean at SS, so ``pt_out`` changes that much earlier
 after the clock edge than a register at the mean would make it; the timing models carry
 each register's own arrival, and your hold check at the register that captures ``pt_out``
 reads it from them.
@@ -205,7 +205,7 @@ forces low. The functional constraints bound the path from ``rst_core_n`` to
 period from the reset pin, which leaves 661 ps inside the block on the north side and
 611 ps on the south side. The path from ``rst_ring_n`` to ``ring_out_valid`` has no
 functional bound, because its 2.5 ns output budget is longer than one core period, and the
-flow times it against one ring period. The release database (release-12, b245982) gives
+flow times it against one ring period. The release database (release-13, b02fb04) gives
 these delays from the reset pin's falling edge to the output's, late derate (``make reset-delays``; the early
 derate gives about 12% less):
 
@@ -291,13 +291,13 @@ Caveats
   Sign-off extracts each corner itself.
 * The GDS holds ``fakeram_256x128`` and ``fakeregfile_128x64`` as empty cells, because the
   kit has no layout for them.
-* Sign-off passes on release 1.4 (release-12, flow of b245982), and so do the project's
-  own checks (README, Release 1.4). Timing at the ports meets its budgets, with +39.1 ps
-  of output hold at FF (``scan_out[9]``) and +221.0 ps of output setup at SS
-  (``pt_out[224]``) as the least on outputs; the least setup and hold inside are +45.9 ps
-  at SS and +1.4 ps at FF.
-* The views were written from the release-12 database. Its netlist holds 189 RVT cells,
-  cells on short paths that the touch-up slowed. All IR and power figures rest on the
+* Sign-off passes on release 1.5 (release-13, flow of b02fb04), and so do the project's
+  own checks (README, Release 1.5). Timing at the ports meets its budgets, with +39.6 ps
+  of output hold at FF (``scan_out[9]``) and +218.7 ps of output setup at SS
+  (``pt_out[224]``) as the least on outputs; the least setup and hold inside are +51.2 ps
+  at SS and +6.0 ps at FF.
+* The views were written from the release-13 database. Its netlist holds 196 RVT cells,
+  cells on short paths and seven clock buffers that the touch-up slowed. All IR and power figures rest on the
   memories' fixed 2.0 mW and typical-only views.
 * Not checked: antenna rules (the kit has none), the memories' layout (empty cells in the
   GDS), a timing model of the shift mode, and the block inside a chip's grid, bumps and

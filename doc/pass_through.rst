@@ -50,24 +50,24 @@ scan flops, lie inside them.
 The stage 1 and stage 3 columns are clocked ahead of the mean register arrival, to the
 block's clock arrival plan (*Estoril-RRT specification*, Clock arrival plan): stage 1 so
 that ``pt_in`` needs little hold delay inside the block, stage 3 so that it is clocked no
-later than stage 2. In the release database (release-12, commit b245982; own clock check
+later than stage 2. In the release database (release-13, commit b02fb04; own clock check
 with the final SPEF) the columns' registers arrive, in ps from the mean of all registers
 (mean, with the earliest and latest register):
 
 =======  =======================  =======================  =======================
 Corner   Stage 1                  Stage 2                  Stage 3
 =======  =======================  =======================  =======================
-SS       -35.8 (-43.2 to -29.5)   -7.5 (-15.3 to +10.4)    -9.0 (-11.0 to -7.8)
-TT       -25.2 (-32.0 to -19.7)   -7.7 (-14.8 to +6.8)     -3.5 (-5.6 to -2.1)
-FF       -19.2 (-25.4 to -14.4)   -8.3 (-15.5 to +4.3)     -0.7 (-3.0 to +0.7)
+SS       -34.1 (-41.5 to -27.8)   -5.9 (-13.7 to +12.0)    -7.4 (-9.4 to -6.2)
+TT       -24.3 (-31.0 to -18.8)   -6.7 (-13.9 to +7.7)     -2.5 (-4.7 to -1.2)
+FF       -18.8 (-24.9 to -13.9)   -7.8 (-15.1 to +4.7)     -0.3 (-2.5 to +1.1)
 =======  =======================  =======================  =======================
 
 In this database stage 3 lies later than the mean of stage 2 at TT and FF, although its
-hold paths from stage 2 still need no delay cells. The mean itself lies 350.1 ps (SS),
-260.2 ps (TT) and 208.7 ps (FF) after the ``clk_core`` pin. The budgets above count from
-that mean, so they are unchanged: a ``pt_out`` bit leaves stage 3 up to 11 ps earlier at SS
+hold paths from stage 2 still need no delay cells. The mean itself lies 348.5 ps (SS),
+259.3 ps (TT) and 208.2 ps (FF) after the ``clk_core`` pin. The budgets above count from
+that mean, so they are unchanged: a ``pt_out`` bit leaves stage 3 up to 9 ps earlier at SS
 than a register at the mean would send it, which the timing models' ``pt_out`` arcs
-include, and each ``pt_in`` bit is captured up to 43 ps earlier, which the block's timing closure counts inside its part of
+include, and each ``pt_in`` bit is captured up to 42 ps earlier, which the block's timing closure counts inside its part of
 the period and which leaves the zero minimum delay less hold to keep.
 
 

@@ -682,10 +682,12 @@ Registers on port paths must arrive within 5% of the period (55.6 ps for ``clk_c
 the mean arrival of all registers, at every corner. Such a buffer on a trunk net makes
 half of the tree later (release-5: 33 ps at SS), so the ECO's touch-up measures port skew
 as sign-off counts it and gives the clock cells in front of a late port register a faster
-flavour until it lies 5 ps inside the bound. It also speeds a clock cell seen only by the
-capturing register of a hold endpoint that its data path cannot mend. It never slows a
-clock cell, since that raises the clock slew at typical, a corner that the touch-up does
-not load. The flavours share one layout, so neither step changes a wire.
+flavour until it lies 5 ps inside the bound. For a hold endpoint that its data path
+cannot mend, it speeds a clock cell seen only by the capturing register or slows one seen
+only by the launching register. A slowed cell must keep the slew at its loads within 60 ps
+at SS, because the touch-up does not load the typical corner, where sign-off holds clock
+pins to 60 ps, and the typical slew lies below the slow one. The flavours share one
+layout, so neither step changes a wire.
 
 Clock arrival plan
 ~~~~~~~~~~~~~~~~~~
@@ -913,8 +915,8 @@ pin row gave 0.58% on VDD and 0.66% on VSS. Built into the flow (release-10, 205
 that move changed the global route: the base detailed route then left setup at -7.6 ps at
 SS (release-9: +19.1 ps) and the macro branch's split-to-west net with 62.4 ps of slew at
 typical, and the RAM clock lead at FF fell to 48.1 ps (own clock check, before the ECO).
-The branch therefore stays as in release-9. In release-12 (release 1.4) the worst drop of
-both rails again lies on that row, beside the pin buffers ``macro_clock_pin_5`` (VDD,
+The branch therefore stays as in release-9. In release-12 and release-13 (releases 1.4 and
+1.5) the worst drop of both rails again lies on that row, beside the pin buffers ``macro_clock_pin_5`` (VDD,
 0.740%) and ``macro_clock_pin_6`` (VSS, 0.773%), so the VSS drop stays an open item of
 release 1.3 (README, Status).
 

@@ -611,3 +611,53 @@ macro is an estimate.
      - as release-12
      - SIGNOFF PASS (29 pass, the record check among them against release-12's recorded figures in runs/signoff.csv; not applicable: frozen, antenna, rebuilt, levels, faults). Release 1.4
      - release_1_4.rst
+   * - touch-hold-1
+     - working tree of 484c261 with a separate launch-side step after the old clock step (not committed)
+     - Touch-up again on release-12's final database, in a scratch folder
+     - +40.0 (flow)
+     - 0
+     - +4.2 (flow, FF)
+     -
+     - as release-12
+     - the old clock step, run a second time, took ``delaybuf_8_clk_core`` to SLVT (``p1_original[54]`` +1.38 to +3.27 ps); the launch step took ``clock_repeater_1_6`` to RVT (+7.19 ps) and stopped at ``second_data[5]``, which starts at a port
+     - release_1_5.rst
+   * - touch-undo
+     - 484c261's touch-up on release-12's ECO output, rebuilt by undoing the 192 logged swaps
+     - Touch-up, scratch folder
+     - +45.9 (flow)
+     - 0
+     - +1.4 (flow, FF)
+     -
+     - as release-12
+     - repeated release-12's touch-up line for line (191 hold swaps, ``clock_slew_buffer_0`` -0.80 to +1.38 ps)
+     - release_1_5.rst
+   * - touch-hold-2
+     - b02fb04 (working tree, committed with shorter comments only), on touch-undo's database
+     - Touch-up; then ``signoff run --only slack,clocks``, the sustained workload's ``--only power,ir`` and the own clock check on its database
+     - +51.2 (flow and sign-off)
+     - 0
+     - +6.0 (flow and sign-off, FF)
+     -
+     - as release-12
+     - 191 hold swaps and 9 clock swaps; slack and clocks PASS (hold_slack_ns 0.006013); sustained VDD 0.74043%, VSS 0.77343%, as release-12; RAM clock lead 52.7 ps at FF
+     - release_1_5.rst
+   * - release-13
+     - b02fb04, clean clone, empty build folder
+     - ``make signoff SIGNOFF_CORES=8``, uninterrupted (16:10 to 18:44, 154 minutes): flow, ECO, touch-up, recorded sign-off, sustained IR, own checks, hand-off views
+     - +51.21 (func SS; +24.0 after the base detailed route, before the ECO), +304.7 (func FF)
+     - 0
+     - +6.01 (func FF), +19.3 (func SS), +14.1 (typical)
+     - 0
+     - 0 router violations, 454,108 um; DRC and LVS pass
+     - SIGNOFF PASS (28 pass); own clock check passes (RAM clock lead 52.7 ps at FF in both modes); 1,453 hold buffers; make signoff PASS; runs/signoff.csv. Release 1.5
+     - release_1_5.rst
+   * - release-13-bars
+     - b02fb04, release-13's folder and database
+     - ``signoff run --release -j 8`` with its own --out, 18:44 to 18:58
+     - +51.21 (func SS)
+     - 0
+     - +6.01 (func FF)
+     - 0
+     - as release-13
+     - SIGNOFF PASS (29 pass, the record check among them against release-13's recorded figures in runs/signoff.csv; not applicable: frozen, antenna, rebuilt, levels, faults). Release 1.5
+     - release_1_5.rst

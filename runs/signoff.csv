@@ -10,11 +10,11 @@ estoril_rrt,core_area_um2,41833.1
 estoril_rrt,die_area_um2,43667.8
 estoril_rrt,excepted_endpoints,1592
 estoril_rrt,exceptions,15
-estoril_rrt,hold_slack_ns,0.001379
+estoril_rrt,hold_slack_ns,0.006013
 estoril_rrt,max_delays_ns,1.111
 estoril_rrt,period_ns,1.111
-estoril_rrt,power_mw,51.7409
-estoril_rrt,setup_slack_ns,0.045896
+estoril_rrt,power_mw,51.7391
+estoril_rrt,setup_slack_ns,0.051206
 estoril_rrt,synth_cells,26549
 estoril_rrt,timed_endpoints,32318
 estoril_rrt,wire_length_um,454108

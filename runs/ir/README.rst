@@ -1,8 +1,8 @@
 Static IR drop maps
 ===================
 
-The maps, summary.txt and hot_spots.txt in this folder come from release 1.4 (release-12,
-final database of b245982). ``make signoff`` ran the virus workload's power and ir groups
+The maps, summary.txt and hot_spots.txt in this folder come from release 1.5 (release-13,
+final database of b02fb04). ``make signoff`` ran the virus workload's power and ir groups
 in its recorded sign-off run and the sustained workload's with
 signoff/estoril_rrt_sustained.toml on the same database, and ``make ir-maps`` drew the
 maps from the two runs' ir/VDD.voltage.csv and ir/VSS.voltage.csv. The two configurations
@@ -68,6 +68,16 @@ so every figure here is an estimate.
      - 46.10 mW
      - 5.18 mV (0.740%)
      - 5.41 mV (0.773%)
+   * - release-13 (b02fb04), grid as release-3
+     - virus
+     - 51.74 mW
+     - 5.32 mV (0.760%)
+     - 5.72 mV (0.817%)
+   * - release-13 (b02fb04), grid as release-3
+     - sustained
+     - 46.10 mW
+     - 5.18 mV (0.740%)
+     - 5.41 mV (0.773%)
 
 On release-3 the worst pins are hold buffers, on VDD in the channel between lanes 0 and 1
 (25.2, 102.3) and on VSS at the west pass-through column (3.8, 48.1), next to the VSS bump
@@ -92,10 +102,14 @@ On release-12 sign-off puts the worst VDD drop of both workloads at the RAM cloc
 buffer ``macro_clock_pin_5`` on the same row (69.8, 123.9). Its worst VSS drop is at an
 output buffer at the east edge (260.6, 37.3) under the virus and at the pin buffer
 ``macro_clock_pin_6`` (108.8, 124.2) under the sustained workload, whose 0.773% is over release-7's 0.7010%
-(signoff/pending).
+(signoff/pending). Release-13 differs from release-12 only in the threshold flavour of ten
+clock cells (the touch-up's clock step), and its worst pins and drops are the same. One lesser sustained VSS spot rose
+from 4.05 to 4.23 mV, at the tree buffer ``clkbuf_1_0_0_clk_core`` (108.4, 53.5), which
+the touch-up took to SLVT (hot_spots.txt).
 
 The rest of this record is the analysis of release-2 that chose the added straps. Its maps
-were replaced by release-3's, then release-7's, then release-11's, then release-12's.
+were replaced by release-3's, then release-7's, then release-11's, then release-12's, then
+release-13's.
 
 Release-2: drop and power
 -------------------------

@@ -8,72 +8,99 @@ header a cycle at 900 MHz, keeps a two-entry duplicate cache of executed atomics
 carries a 576-bit pass-through bus with a fixed latency of three cycles, and is configured
 over a 16-bit register ring. It is one flat block in ASAP7 with 14 SRAM macros.
 
-![Routed layout of release-12, the release 1.4 database: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
+![Routed layout of release-13, the release 1.5 database: RAMs in orange, flops dark blue, other cells light blue, clock buffers red](runs/layout_routed.png)
 
-The design is **signed off**. Release 1.4 is release-12 (flow of b245982): `make signoff
+The design is **signed off**. Release 1.5 is release-13 (flow of b02fb04): `make signoff
 SIGNOFF_CORES=8` in a clean clone with an empty build folder ran uninterrupted and gave
 **SIGNOFF PASS** with 28 groups passing and none of its checks pending, recorded in
 runs/signoff.csv. Its own checks and the hand-off check passed (`make signoff: PASS`), and
-`signoff run --release` on its database passed with 29 groups. In release 1.4 the
-pass-through keeps all 576 bits through a core reset, and the reset gating of the four
-`clk_core` handshake outputs is bounded by one core period (Release 1.4 below). One target
-of release 1.3 stays unmet: the sustained workload's VSS drop, 0.773% against release
-1.2's 0.7010% (signoff/pending). Release 1.3 (release-11, flow of 43fcc14) stays buildable
-from that commit, with the pass-through fault that release 1.4 repairs.
+`signoff run --release` on its database passed with 29 groups. Release 1.5 brings hold at
+FF back to release 1.3's target, +6.0 ps against at least +4.7 ps, which release 1.4
+(release-12) missed at +1.4 ps. Two targets of release 1.3 stay unmet and are listed in
+signoff/pending: the sustained workload's VSS drop, 0.773% against release 1.2's 0.7010%,
+and the clock arrival plan's register groups at FF. The pass-through keeps all 576 bits
+through a core reset, and the reset gating of the four `clk_core` handshake outputs is
+bounded by one core period, as in release 1.4.
 
 ## Targets and results
 
-Figures come from the release run (release-12, b245982) unless the row names another run (runs/README.rst).
+Figures come from the release run (release-13, b02fb04) unless the row names another run (runs/README.rst).
 Macro timing and power rest on the kit's typical-only RAM and register-file models, so
-those figures are estimates.
+those figures are estimates. Rows that carry a target of release 1.3 give it beside the
+specification's limit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Header rate | at least 900 per us | 900.09 per us | release-12, b245982 |
-| Match latency | at most 7 cycles | 7 cycles | release-12, b245982 |
-| Pass-through | ``pt_out`` equals ``pt_in`` three cycles earlier, every bit, through every reset | every testbench run passes; `+test=reset` makes at least 36 of its comparisons while a core reset holds the core | release-12, b245982 |
-| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns | +45.9 ps (``u_context.same_row_1_p3`` to ``u_context.b_p4[60]``); +304.2 ps at FF; +24.0 ps after routing, before the ECO (flow) | release-12, b245982 |
-| Hold, both modes | slack >= 0 | +1.4 ps at FF (``u_ingest.u_response_buffer.head_data[94]`` to ``u_ingest.p1_original[54]``), +15.4 ps at SS, +9.5 ps at typical | release-12, b245982 |
-| Shift mode | setup, hold, recovery, removal >= 0 | setup +320.4 ps at SS; removal +9.2 ps at FF; hold as in func | release-12, b245982 |
-| Reset gating of the handshake outputs | ``rst_core_n`` to ``s_*_tready``, ``m_*_tvalid`` within one core period | at most 194.4 ps at SS (bound 661 ps north, 611 ps south); ``rst_ring_n`` to ``ring_out_valid`` 168.5 ps, unbounded in func (integration notes, Clocks and timing) | release-12, b245982 |
-| RAM clock lead at FF | at least 50 ps | 53.2 ps in both modes (own check) | release-12, b245982 |
-| Clock-pin slew at typical | at most 60 ps | 41.8 ps at the register pins, 0 of 6,786 over (sign-off); own check of all 9,564 tree pins: 0 over, worst 48.5 ps; 64.5 ps at SS | release-12, b245982 |
-| Skew and insertion | reported per corner | register skew 112.6 ps at SS, 69.9 ps at FF, 85.8 ps at typical; mean insertion 350.1, 208.7 and 260.2 ps (runs/clocks_summary.txt) | release-12, b245982 |
-| Port skew | within 5% of the period | 43.2 ps at SS (limit 55.6 ps), 0 of 1,841 port registers over | release-12, b245982 |
-| Pin slew and load | 0.32 ns, 23 fF | worst 0.297 ns at SS, 0.295 ns at FF; worst load 13.22 fF at FF; 0 pins over | release-12, b245982 |
-| Routing | no overflow, no violation | 0 router violations, 0 opens and shorts, 454,108 um of wire | release-12, b245982 |
-| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-12, b245982 |
-| Static IR drop | at most 2.4% per rail at virus power | virus: VDD 0.76%, VSS 0.82% at 51.7 mW (28.0 mW macros); sustained: VDD 0.740%, VSS 0.773% at 46.1 mW; maps in runs/ir/ | release-12, b245982 |
-| Outline | die at most 43,668 um2 at RTL freeze | 262.98 x 166.05 um (43,667.8 um2), core 258.66 x 161.73 um, 54.0% utilization routed (sign-off) | release-12, b245982 |
-| Size | at most 54,000 cells | 26,549 cells after synthesis (sign-off counts 25,212 without buffers and ties), ``SLOTS`` = 10, 14 macros; 32,622 instances placed | release-12, b245982 |
-| Vt mix | SLVT at most 28% of instances | 4.51% SLVT (1,472 of 32,622 instances), 189 RVT (the touch-up), the rest LVT | release-12, b245982 |
-| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the final database | release-12, b245982 |
-| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-12, b245982 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-12, b245982 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; both control survivors are killed by `make bench-activity`, which sign-off does not count | release-12, b245982 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written by `make handoff`, `handoff-check` passes, pass-through pin table matches | release-12, b245982 |
+| Header rate | at least 900 per us | 900.09 per us | release-13, b02fb04 |
+| Match latency | at most 7 cycles | 7 cycles | release-13, b02fb04 |
+| Pass-through | ``pt_out`` equals ``pt_in`` three cycles earlier, every bit, through every reset | every testbench run passes; `+test=reset` makes at least 36 of its comparisons while a core reset holds the core | release-13, b02fb04 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV | slack >= 0 at 1.111 ns; release 1.3: at least +6.0 ps | +51.2 ps (``u_context.same_row_1_p3`` to ``u_context.b_p4[60]``); +304.7 ps at FF; +24.0 ps after routing, before the ECO (flow) | release-13, b02fb04 |
+| Hold, both modes | slack >= 0; release 1.3: at least +4.7 ps at FF | +6.0 ps at FF (``gen_lane[1].u_lane.payload[8]`` to ``u_select.pair_payload[8]``), +19.3 ps at SS, +14.1 ps at typical; release-12 (release 1.4): +1.4 ps at FF | release-13, b02fb04 |
+| Shift mode | setup, hold, recovery, removal >= 0 | setup +320.4 ps at SS; removal +9.2 ps at FF; hold as in func | release-13, b02fb04 |
+| Reset gating of the handshake outputs | ``rst_core_n`` to ``s_*_tready``, ``m_*_tvalid`` within one core period | at most 194.4 ps at SS (bound 661 ps north, 611 ps south); ``rst_ring_n`` to ``ring_out_valid`` 168.5 ps, unbounded in func (integration notes, Clocks and timing) | release-13, b02fb04 |
+| RAM clock lead at FF | at least 50 ps | 52.7 ps in both modes (own check) | release-13, b02fb04 |
+| Clock-pin slew at typical | at most 60 ps | 41.8 ps at the register pins, 0 of 6,786 over (sign-off); own check of all 9,564 tree pins: 0 over, worst 48.5 ps; 64.5 ps at SS | release-13, b02fb04 |
+| Skew and insertion | reported per corner | register skew 116.5 ps at SS, 69.9 ps at FF, 86.8 ps at typical; mean insertion 348.5, 208.2 and 259.3 ps (runs/clocks_summary.txt) | release-13, b02fb04 |
+| Clock arrival plan at FF | release 1.3: stage 1 -32 ps (window-bound), stage 3 -20 ps, header inputs -25 ps from the mean | -18.8, -0.3 and -11.1 ps, missed (signoff/pending) | release-13, b02fb04 |
+| Port skew | within 5% of the period | 41.5 ps at SS (limit 55.6 ps), 0 of 1,841 port registers over | release-13, b02fb04 |
+| Pin slew and load | 0.32 ns, 23 fF | worst 0.297 ns at SS, 0.295 ns at FF; worst load 13.22 fF at FF; 0 pins over | release-13, b02fb04 |
+| Routing | no overflow, no violation | 0 router violations, 0 opens and shorts, 454,108 um of wire | release-13, b02fb04 |
+| DRC and LVS | clean | DRC 0 beyond a stock block's, LVS passes | release-13, b02fb04 |
+| Static IR drop | at most 2.4% per rail at virus power; release 1.3: no worse than release-7 (virus 0.854% / 0.878%, sustained 0.774% / 0.7010%) | virus: VDD 0.76%, VSS 0.82% at 51.7 mW (28.0 mW macros); sustained: VDD 0.740%, VSS 0.773% at 46.1 mW, VSS missed (signoff/pending); maps in runs/ir/ | release-13, b02fb04 |
+| Standard-cell power, virus | release 1.3: at most 25.0 mW | 23.70 mW, 0.57 mW of it in hold buffers (scripts/power_groups.py) | release-13, b02fb04 |
+| Outline | die at most 43,668 um2 at RTL freeze | 262.98 x 166.05 um (43,667.8 um2), core 258.66 x 161.73 um, 54.0% utilization routed (sign-off) | release-13, b02fb04 |
+| Size | at most 54,000 cells | 26,549 cells after synthesis (sign-off counts 25,212 without buffers and ties), ``SLOTS`` = 10, 14 macros; 32,622 instances placed | release-13, b02fb04 |
+| Vt mix | SLVT at most 28% of instances | 4.52% SLVT (1,473 of 32,622 instances), 196 RVT (the touch-up), the rest LVT | release-13, b02fb04 |
+| Hold buffers | release 1.3: at most 1,500 | 1,453 (own count) | release-13, b02fb04 |
+| Scan | full scan, 16 chains | 15 core chains of 448 or 449 flops, ring chain of 52; flush passes on the final database | release-13, b02fb04 |
+| Reset | no control output unknown after reset | passes (Icarus, four-state) | release-13, b02fb04 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.7% of branches | release-13, b02fb04 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20; both control survivors are killed by `make bench-activity`, which sign-off does not count | release-13, b02fb04 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode | written by `make handoff`, `handoff-check` passes, pass-through pin table matches | release-13, b02fb04 |
 
 RTL freeze: the RTL is frozen at commit 878f453 with ``SLOTS`` = 10; die 262.98 x 166.05
 um at 52.5% starting utilization; a 5 x 3 bump array on a 50 um grid (8 VDD, 7 VSS).
 Details are in the specification (Floorplan, RTL freeze).
 
-## Release 1.4
+## Release 1.5
 
 | Item | Value |
 |---|---|
-| Change | The pass-through's sideband stages take no reset, so all 576 bits of ``pt_out`` equal ``pt_in`` three cycles earlier through every reset (f927b16); the reset gating of ``s_req_tready``, ``s_rsp_tready``, ``m_dsc_tvalid`` and ``m_rpl_tvalid`` is bounded by one core period from ``rst_core_n``, and the flow sees the resets' bounds (b245982) |
-| Flow | b245982 (release 1.3's flow with the RTL and constraints above) |
-| Run | release-12: `make signoff SIGNOFF_CORES=8` in a clean clone of b245982 with an empty build folder and an empty HOME, 8 flow threads, uninterrupted (11:13 to 14:48, 215 minutes). The RTL changed, so the block was built again from the RTL, not patched on the release 1.3 database |
+| Change | The touch-up's clock hold step also slows clock cells that only the launching register sees, tries every candidate again in each round, and passes over an endpoint that no swap helps (b02fb04). Release 1.4 had stopped at +1.4 ps of hold at FF, under release 1.3's +4.7 ps |
+| Flow | b02fb04 (release 1.4's flow with this touch-up) |
+| Run | release-13: `make signoff SIGNOFF_CORES=8` in a clean clone of b02fb04 with an empty build folder and an empty HOME, 8 flow threads, uninterrupted (16:10 to 18:44, 154 minutes). Every stage before the touch-up gave release-12's figures. The touch-up is a stage of `make signoff`, so the release is a new run, not a script on release-12's database (runs/release_1_5.rst) |
 | Verdict | SIGNOFF PASS, 28 groups pass, none of sign-off's checks pending; recorded in runs/signoff.csv. `signoff run --release` on the same database (its own --out): SIGNOFF PASS, 29 groups, the record check among them (21 of 21 items) |
-| Own checks | reset, scan flush, clock check (RAM clock lead 53.2 ps at FF in both modes; 0 of 9,564 tree pins over 60 ps at typical), hold buffer count (1,453, at most 1,500), IR estimate, Vt mix, floorplan and scan targets pass |
+| Own checks | reset, scan flush, clock check (RAM clock lead 52.7 ps at FF in both modes; 0 of 9,564 tree pins over 60 ps at typical), hold buffer count (1,453, at most 1,500), IR estimate, Vt mix, floorplan and scan targets pass |
 | Hand-off | views written from the release database, `handoff-check` passes; reset delays by `make reset-delays` in the integration notes |
-| Open | the sustained VSS drop (signoff/pending); hold at FF +1.4 ps, under the touch-up's 6 ps margin |
+| Open | two targets of release 1.3 (signoff/pending): the sustained VSS drop and the clock arrival plan's register groups at FF |
 
-Release 1.4 against release 1.3 (runs/release_1_4.rst): setup at SS +45.9 ps (+20.7),
-hold at FF +1.4 ps (+7.2), 1,453 hold buffers (1,416), RAM clock lead 53.2 ps (55.5), IR
-virus 0.76% / 0.82% (0.83% / 0.75%), sustained 0.740% / 0.773% (0.784% / 0.7014%), 32,622
-instances (32,627). Release 1.3 had no ECO or metal-change script outside the flow, so
-the tree keeps none for it.
+Release 1.3's targets on the last two releases:
+
+| Target of release 1.3 | Release 1.4 (release-12) | Release 1.5 (release-13) |
+|---|---|---|
+| Hold buffers at most 1,500 | 1,453 | 1,453 |
+| Standard-cell power, virus, at most 25.0 mW | 23.70 mW | 23.70 mW |
+| Setup at SS after the base detailed route at least 0 | +24.0 ps | +24.0 ps |
+| Setup at SS (sign-off) at least +6.0 ps | +45.90 ps | +51.21 ps |
+| Hold at FF (sign-off) at least +4.7 ps | +1.38 ps, missed | +6.01 ps |
+| IR virus no worse than 0.854% / 0.878% | 0.760% / 0.817% | 0.760% / 0.817% |
+| IR sustained no worse than 0.774% / 0.7010% | 0.740% / 0.773%, VSS missed | 0.740% / 0.773%, VSS missed |
+| Stage 1 / stage 3 / header inputs at FF: plan -32 (window-bound) / -20 / -25 ps | -19.2 / -0.7 / -12.5 ps, missed | -18.8 / -0.3 / -11.1 ps, missed |
+
+Release 1.4 had no ECO or metal-change script outside the flow, so the tree keeps none
+for it.
+
+## Release 1.4
+
+Release 1.4 is release-12 (flow of b245982), a clean uninterrupted `make signoff` with
+SIGNOFF PASS (28 groups), its own checks and the hand-off check passing, and `signoff run
+--release` passing (29 groups). It took the reset off the pass-through's sideband stages,
+so that all 576 bits of ``pt_out`` equal ``pt_in`` three cycles earlier through every reset
+(f927b16), and bounded the reset gating of ``s_req_tready``, ``s_rsp_tready``,
+``m_dsc_tvalid`` and ``m_rpl_tvalid`` by one core period from ``rst_core_n`` (b245982). It
+missed two targets of release 1.3 that release 1.5 still misses (the sustained VSS drop
+and the clock arrival plan's groups) and one that release 1.5 meets: hold at FF, +1.38
+ps against +4.7 ps. Its record is runs/release_1_4.rst.
 
 ## Release 1.3
 
@@ -86,7 +113,7 @@ the tree keeps none for it.
 | Own checks | reset, scan flush, clock check (RAM clock lead 55.5 ps at FF in both modes; 0 of 9,568 tree pins over 60 ps at typical), hold buffer count (1,416, at most 1,500), IR estimate, Vt mix, floorplan and scan targets pass |
 | Hand-off | views written from the release database, `handoff-check` passes |
 | Attempts | release-8 (c21b7f8), release-9 (1800941) and release-10 (2053386), each a clean `make signoff`; release-10 was stopped in its ECO (runs/release_1_3.rst) |
-| Open | the sustained drop, 0.01 points over release-7's (signoff/pending) |
+| Open | the sustained drop, 0.01 points over release-7's (signoff/pending); stage 1 and the header inputs short of the clock arrival plan (table below) |
 
 | Figure | Release 1.2 (release-7) | Release 1.3 (release-11) | Target |
 |---|---|---|---|
@@ -217,18 +244,17 @@ database and its threshold touch-up (port skew, hold, setup, clock hold and slew
 flow that repeats from run to run (release-11 repeated release-9's figures); the clock
 arrival plan with hold repair by the kit's hold buffers; `make signoff` from a clean clone
 with SIGNOFF PASS, the own checks and the hand-off check all passing (release-7,
-release-11, release-12); the hand-off views and their check.
+release-11, release-12, release-13); hold at FF at release 1.3's target again (release-13);
+the hand-off views and their check.
 
-Open (runs/release_1_4.rst, runs/release_1_3.rst, runs/clock_plan.rst):
+Open (runs/release_1_5.rst, runs/release_1_4.rst, runs/release_1_3.rst, runs/clock_plan.rst):
 
-- The sustained workload's drop on VSS, 0.773% on release-12 against release-7's 0.7010%,
+- The sustained workload's drop on VSS, 0.773% on release-13 against release-7's 0.7010%,
   beside the RAM clock pin buffer ``macro_clock_pin_6`` on the pin row, is over the release
   1.3 target (signoff/pending); VDD, 0.740%, meets its 0.774%. Moving the pin buffers two
   rows off that row cut both rails in a grid what-if analysis of release-9, but the moved
   cells changed the route of release-10, which then missed setup after the base detailed
   route (-7.6 ps) and the RAM clock lead (48.1 ps at FF) (runs/clock_plan.rst).
-- Hold at FF is +1.4 ps on release-12, at ``u_ingest.p1_original[54]``: the touch-up
-  brought every endpoint positive but not to its 6 ps margin.
 - The functional constraints leave the gating of ``ring_out_valid`` by ``rst_ring_n``
   unbounded, because its 2.5 ns output budget exceeds the one core period that a bound may
   give and the reset ports take no input delay. The implementation constraints time it
@@ -236,10 +262,12 @@ Open (runs/release_1_4.rst, runs/release_1_3.rst, runs/clock_plan.rst):
 - The RAM clock lead and the slowest setup paths follow the global route. A move of 14
   pin buffers by two rows (release-10) took the lead at FF from 55.5 to 48.1 ps and setup
   after the base detailed route from +19.1 to -7.6 ps; release-12's new placement gave
-  53.2 ps. Which layers and detours the macro branch's route took was not examined.
-- The plan's aims at FF are not all reached on release-12: stage 1 lies at -19.2 ps (aim
-  -32, bound by the port window at SS), the header input buffers at -12.5 ps (plan -25),
-  and stage 3 at -0.7 ps (plan -20; release-11: -20.6).
+  53.2 ps, and release-13's touch-up 52.7 ps. Which layers and detours the macro branch's route took was not examined.
+- The clock arrival plan's aims at FF, which release 1.3 gave as targets, are not reached
+  on release-13 (signoff/pending): stage 1 lies at -18.8 ps (aim -32, bound by the port
+  window at SS), the header input buffers at -11.1 ps (plan -25), and stage 3 at -0.3 ps
+  (plan -20; release-11: -20.6). The hold buffer count that the plan serves, 1,453, meets
+  its target of 1,500.
 - Each ``pt_in`` bit still carries one HB4xp67 (576), and the header inputs 218. Delay
   cells as those ports' input buffers (``ESTORIL_PORT_DELAY_CELLS``, off) cut the count at
   global route to 961 in a trial, but were not routed (runs/clock_plan.rst, tree-K and
@@ -250,8 +278,8 @@ Open (runs/release_1_4.rst, runs/release_1_3.rst, runs/clock_plan.rst):
 - The ECO's repair does not foresee the slew that its full reroute gives a net of about
   100 loads; the touch-up mends it by threshold swaps. A fanout limit in the flow's
   constraints was not tried.
-- Register skew at SS is 112.6 ps outside the planned groups on release-12; the tree itself
-  was not rebalanced.
+- Register skew at SS is 116.5 ps outside the planned groups on release-13 (112.6 ps before
+  the touch-up's clock swaps); the tree itself was not rebalanced.
 
 Not done: a hand-built clock trunk with spines along the RAM band, clock gates placed at
 the centre of their registers, and a second clock gate where a gate's registers span the
